@@ -1,0 +1,40 @@
+# burdekin: model, bench, flow and sign-off
+
+SIGNOFF_CONFIG := signoff/burdekin.toml
+THREADS ?= 8
+
+.PHONY: all model test-model bench mutants coverage place early check-floorplan check signoff clean
+
+all: check
+
+# MODEL AND CASES
+model:
+	python3 model/make_cases.py
+
+test-model:
+	python3 -m pytest -q tests/test_model.py
+
+# FUNCTION
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(THREADS) --out build/signoff/coverage
+
+# FLOW
+include flow/flow.mk
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+
+# CI ENTRY
+check: test-model bench mutants early check-floorplan
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the port boundaries and corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A second reading of the plan added rows S1 to S3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 9 kHz tone belongs in band 4 and lands in natural node 6, the Gray code of 4. Taking the natural index as the inverse Gray code sends band 4 to node 7, mislabels 72 of 76 level-7 bands and never computes 128 to 152 kHz. A model that shares the node table agrees bit for bit.
+     - high
+     - Natural index n = f xor (f >> 1) in the node table, the model and the specification (section "Tree").
+     - Bench run `tones` (bands 0, 4, 64, 75 and four more), checked against the tone's band as well as the model; model tests.
+   * - R2
+     - m_axis_tready registered at its pin sends a record twice while tready stays high, or loses one when it drops. scan_en registered at a pin breaks shift.
+     - high
+     - m_axis_tready drives the two-entry output buffer directly within its 4.4 ns budget. scan_en is not registered.
+     - Bench run `ready_random` (every record once and in order); m_axis_tready paths in sign-off timing.
+   * - R3
+     - rst_n sampled low at one edge reaches the registered reset one edge later, so a beat or record offered then completes into logic that is clearing, and a multi-beat record can stay open at the hub.
+     - high
+     - s_axis_tready and m_axis_tvalid are cleared by rst_n itself. Every result record is one beat with tlast.
+     - Bench run `resets`: resets in each cycle of a frame and of a record transfer, with a check that no handshake completes from the next edge until initialisation ends.
+   * - R4
+     - A level-1 refill reads bank 0 while the frame's input sample still waits in the bank's write queue, and reads the old slot.
+     - medium
+     - A job does not start while any of its window samples is still being computed or waits to be written. The input sample of a frame counts as being computed until its write is clocked.
+     - Assertion in history_port: no refill reads a window slot with a pending write; bench run `fast_input`.
+   * - R5
+     - The 128-frame burst drains in about 56 frames, not 25, because levels 1 to 5 keep arriving while it is served. The readout start, the minimum window and the life of the previous tap set rest on this figure.
+     - medium
+     - The specification states 56 frames and derives the minimum window (512 frames) from the response and the readout time.
+     - Bench run `workload`: FIGURE level7_response_frames.
+   * - R6
+     - With the readout of window w stalled for about 26,000 cycles, the first level-7 release of window w+2 overwrites unread sums, and a band-0 sample meeting a full output buffer is lost.
+     - medium
+     - The first level-7 release of a window waits for the readout of its sum bank. Band-0 jobs are issued only against a reserved output entry.
+     - Bench run `ready_stall` (m_axis_tready low for longer than a window).
+   * - R7
+     - A packet enables channel 5 and disables channel 2 at a boundary while the previous window's level-7 jobs still drain. With one mask, the drain skips channel 2, and the readout reports channel 5 from sums that the window never wrote.
+     - medium
+     - The mask is kept with the taps as pending, current and previous, travels with each release, and the readout uses the mask of the window it reads.
+     - Bench run `mask_drain`.
+   * - R8
+     - Clearing 936 words per bank after reset holds s_axis_tready low for over 936 cycles, and a channel enabled at a boundary would need a clear of a busy bank.
+     - medium
+     - No clear. The refill writes zero for samples produced before the channel's start, from a frame count kept for each channel.
+     - Bench runs `resets` (tready within 4 cycles) and `mask_drain` (channel starts); gate-level runs from random memory contents.
+   * - R9
+     - The 7-cycle limit was counted to a register ahead of the bank write. The queue and the write add two cycles, and refill reads on the same bank delay it further.
+     - medium
+     - The write-back register drives the bank through a fall-through path, child writes go first, and engine starts are spaced so that at most one child write comes in a cycle. The count is 6 edges.
+     - RTL assertions on both latency limits, active in every bench run.
+   * - R10
+     - 64 of a bank's 68 VDD! pins are Metal4 stubs reaching 38.8 um from its pin edge, and names ending in "!" miss the platform's ^VDD$ and ^VSS$ connections.
+     - medium
+     - A macro grid puts Metal5 straps across each bank's stub band and array, found by query. VDD!, VDDARRAY! and VSS! have their own global connections.
+     - The flow's unconnected-supply check in CI; sign-off grid, macros and ir.
+   * - R11
+     - About 4,950 scan flip-flops, the read muxes, 720 hold buffers and 860 tie cells give 0.65 to 0.68 mm2 of cells, not 0.58, which starts the planned core at 55%.
+     - medium
+     - The core is sized from the synthesized area. Only the low-pass taps are stored.
+     - First synthesis in the run record; the floorplan check of 53% starting utilization.
+   * - S1
+     - With only channel 0 enabled, levels 1 and 2 fall due together. The level-1 job sits in a register-file slot after its refill, neither in a lane nor in a write queue, so a rule that looks only there lets the level-2 refill read the parent sample from 18 positions earlier.
+     - high
+     - A job is in flight from its issue (before its refill) until its last bank write is clocked, and a child's refill is not issued while its parent's job is in flight.
+     - Bench run `single_channel`.
+   * - S2
+     - The hub keeps running while rst_n resets the block alone. After a reset between the two beats of a frame, the block would take the current beat as voltages and stay misaligned. A reset inside a configuration packet leaves a tail of taps to be misread.
+     - high
+     - s_axis_tlast ends every frame and configuration packet. After reset the block takes and drops every beat up to and including the first with tlast.
+     - Bench run `resets` (resets between beats and inside a packet); model tests.
+   * - S3
+     - A readout stalled by the hub runs into the second following window, whose start moves the previous set on, so the rest of the readout would use the wrong mask and drop or invent channels.
+     - medium
+     - The readout copies its window's mask and N when it starts, and a window that ends while a readout runs keeps its own copy until its readout starts.
+     - Bench run `mask_drain` (one record taken every 1,000 cycles, mask changes each window).

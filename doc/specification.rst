@@ -1,0 +1,153 @@
+Specification of burdekin
+=========================
+
+burdekin is the supraharmonic analyzer of the power-quality recorder. It splits eight channels of 512 kS/s samples (four voltages, four currents) into 76 bands of 2 kHz between 0 and 152 kHz with a pruned wavelet-packet tree, and reports the RMS value of every band and channel once per window that the frequency tracker marks. It also returns the samples of the 0 to 2 kHz band. It is a hard macro in IHP SG13G2 on one 102.4 MHz clock, shared with the acquisition hub, so a frame (one sample of every channel) arrives every 200 cycles.
+
+The ports, stream formats and records are given in the interface note (Interface of burdekin). This note gives the arithmetic, the schedule and the structure behind them.
+
+Filter bank
+-----------
+
+Number formats
+~~~~~~~~~~~~~~
+
+- An input sample is 16-bit two's complement and gains four guard bits: it is sign-extended to 20 bits.
+- Taps are signed Q1.15. The store keeps the 16 low-pass taps h[0..15]. The high-pass taps are the alternating flip, g[k] = (-1)^k h[15-k], formed on read as 17-bit values (the flip of -32768 is +32768).
+- A filter output is the sum of 16 products of a 20-bit sample and a 17-bit tap in a 40-bit accumulator, rounded half up and saturated to 20 bits: y = sat20(floor((acc + 2^14) / 2^15)), with sat20 limiting to -524288 .. 524287. The accumulator cannot overflow: 16 x 2^19 x 2^15 = 2^38.
+
+Tree
+~~~~
+
+Level 0 is the input. Level L (1 to 7) runs at 512 / 2^L kS/s, and its node of frequency index f covers f x 256/2^L to (f+1) x 256/2^L kHz. Only nodes below 152 kHz are kept:
+
+=====================  ===  ===  ===  ===  ===  ===  ===  ===
+Level L                0    1    2    3    4    5    6    7
+=====================  ===  ===  ===  ===  ===  ===  ===  ===
+Nodes kept, K(L)       1    2    3    5    10   19   38   76
+=====================  ===  ===  ===  ===  ===  ===  ===  ===
+
+A parent of frequency index p at level L-1 has the children 2p and 2p+1 at level L, and each is computed only if it is kept (index below K(L)). Because the high-pass branch mirrors the spectrum at decimation, the low-pass filter gives child 2p when p is even and child 2p+1 when p is odd, and the high-pass filter gives the other. In other words, the natural index n of a node (its path of low and high steps, first step as the top bit) is the Gray code of its frequency index: n = f xor (f >> 1). A 9 kHz tone lies in band 4 (8 to 10 kHz), which is natural node 6.
+
+Each parent sample pair gives one sample of each child. Level L is released at every frame c with (c+1) mod 2^L = 0, and that release computes child sample m = (c+1)/2^L - 1 of every kept node of level L, for every enabled channel:
+
+    y[m] = sat20(floor((sum over k = 0..15 of t[k] x[2m+1-k] + 2^14) / 2^15))
+
+where t is h or g and x is the parent's sample sequence. Parent sample j of level L-1 is produced at frame (j+1) 2^(L-1) - 1, and counts as zero when j < 0 or when it was produced before the channel's start frame. A channel starts at frame 0 after reset, and at the first frame of a window in which it is enabled after being disabled in the previous window.
+
+The taps and the channel mask of a release are those of the window that holds its release frame.
+
+Work per frame
+~~~~~~~~~~~~~~
+
+A job is one parent's window of 16 samples, filtered by both tap sets. Per channel, a level-L job falls due every 2^L frames for each of the K(L-1) parents, which gives 0.5 + 0.5 + 0.375 + 0.3125 + 0.3125 + 0.2969 + 0.2969 = 2.594 jobs per channel and frame, or 20.75 jobs per frame for eight channels. A job takes a lane pair for 16 cycles, so two pairs offer 25 jobs in the 200 cycles of a frame, and the lanes are 83% busy. Three parents (at levels 1, 2 and 4) have only one child kept, which makes 3.25 jobs per frame that need one lane only.
+
+Band sums and RMS
+-----------------
+
+Level 7 gives each band f (0 to 75, covering 2f to 2f+2 kHz) one sample every 128 frames. For every window w, channel and band, the block keeps the sum of the squares of the level-7 samples whose release frame lies in w, on 64 bits (modulo 2^64). The first level-7 release of a window writes the square instead of adding it.
+
+N(w) is the number of level-7 releases (frames 127 mod 128) in window w, saturating at 65535. The RMS value of a band is
+
+    rms = floor(sqrt(min(floor(sum / N(w)), 2^39 - 1)))
+
+The cap at 2^39 - 1 never acts for a window of at most 65535 level-7 releases (16.4 s), because each square is at most 2^38. It keeps the root within 20 bits in longer windows, where N saturates.
+
+Windows
+-------
+
+Window boundaries are marked by the hub on a frame's first beat. A mark is taken only if the current window already holds at least 512 frames; an earlier mark is ignored (interface note, section "Windows").
+
+Minimum window length
+~~~~~~~~~~~~~~~~~~~~~
+
+A window's readout must end before the next window ends, or the level-7 release that would reuse its sum bank waits and the input is throttled. The readout of window w starts when w has ended and its last level-7 job is done, which is the level-7 response time after its last release. The plan's schedule gives a response of about 56 frames after the 128-frame burst; the workload run measures it (FIGURE level7_response_frames). The readout then computes 608 RMS values at about 62 cycles each (39 quotient bits and 20 root bits, one a cycle, and a few cycles of transfer), or 37,700 cycles, which is 189 frames. Response and readout together take about 250 frames. A window of 512 frames covers this with a margin of about 2, and holds exactly four level-7 releases, so N is never below 4. The same bound keeps every job of window w-1 finished before window w+1 starts, so two tap sets and two masks (current and previous) always suffice.
+
+Windows of 200 ms, as the frequency tracker makes them, hold about 102,400 frames and 800 level-7 releases.
+
+Scheduler
+---------
+
+Releases
+~~~~~~~~
+
+Each level keeps one release at a time: its frame, its window, and the position of its next job. Jobs of a release step through the parents in frequency order, and for each parent through the channels in the order 0, 2, 4, 6, 1, 3, 5, 7, leaving out channels that the release's mask disables. Consecutive jobs therefore fall on different history banks.
+
+A release of level L becomes active once the release of level L-1 for the same frame has issued all its jobs. Among active releases, the lowest level always issues first, at job granularity (rate-monotonic priority). A release issues its jobs in order. Its next job waits while its parent node is still being computed: from the issue of the job that produces the parent's newest sample until that sample's bank write is clocked. The input sample of a frame counts as being computed until its bank write is clocked.
+
+A frame is taken only when, for every level that it releases, the previous release of that level has finished all its jobs (bank writes included). Otherwise `s_axis_tready` is low until it has. This protects the history: the parent window of a level-L job is overwritten only three parent samples later. At one frame per 200 cycles it never happens, because the periods are harmonic and the load is 83%.
+
+A band-0 job (level 7, parent 0) is issued only against a reserved entry of the output buffer. The first level-7 release of a window waits until the readout of the window that last used its sum bank (two windows earlier) has ended. Both waits end, after a long stall of the result stream, in back-pressure on the input and never in a lost value.
+
+Response times
+~~~~~~~~~~~~~~
+
+Every 128th frame releases levels 1 to 7 together, 624 jobs for eight channels. Levels 1 to 5 keep arriving while the burst is served, so level 7 finishes about 56 frames after it falls due, level 6 about 23 and level 5 about 11. Bank conflicts and dependency waits lengthen these. The workload run prints the longest level-7 response as a figure.
+
+Data path
+---------
+
+Memories
+~~~~~~~~
+
+==================  ==================================================================  ===========
+Bank                Contents                                                            Words used
+==================  ==================================================================  ===========
+History 0 to 3      channels 2b and 2b+1: 78 parent nodes each (levels 0 to 6), 6 words  936 of 1024
+                    per node, 18 samples of 20 bits, three per word
+Sum 0 and 1         the 64-bit band sums of one window, by window parity                 608 of 1024
+==================  ==================================================================  ===========
+
+History address: (channel mod 2) x 468 + node x 6 + slot / 3, where node is the parent's index in level order (level 0: 0; level L, frequency f: base(L) + f, with base = 1, 3, 6, 11, 21, 40 for L = 1 to 6) and slot = (sample index) mod 18. Sample slot s of a word takes bits 20(s mod 3)+19 : 20(s mod 3), written with the bank's bit mask. Sum address: channel x 128 + band.
+
+The banks are never cleared. A refill substitutes zero for every history sample produced before the channel's start frame, from a frame count kept for each channel, so `s_axis_tready` rises a few cycles after reset.
+
+Pipeline
+~~~~~~~~
+
+- A refill reads the six words of the parent node, one a cycle, and writes the 16 newest samples into a free 16-entry slot of the register file, three a cycle. A history read is clocked at cycle 0, captured at the bank pins at cycle 1 with no logic before the capture register, selected and unpacked at cycle 2, and written into the register file at cycle 3. The limit is 4 cycles, and the capture register keeps the slow-corner access time of 7.3 to 7.5 ns alone in its cycle.
+- A lane reads one entry a cycle into its operand register (a single-cycle 64-way read), multiplies in two stages, accumulates in one 40-bit loop that closes in one cycle, rounds and saturates in one stage, and loads its write-back register. The last register-file read of a job reaches the write-back register 6 cycles later.
+- The write-back register drives the history bank through a fall-through queue, and child writes go ahead of input writes and refill reads. The two lanes of a pair write one cycle apart, and a pair does not start a job on a bank within two cycles of another start on that bank, so a child sample is written at most 7 cycles after its job's last register-file read. An assertion in the RTL holds both latency limits.
+- Level-7 samples go to the band accumulator instead, which squares them and adds them to the window's sum bank by read-modify-write. Band-0 samples also go to the output buffer.
+- A shared divide-and-root unit computes one RMS value at a time: a restoring division giving 39 quotient bits, then a restoring square root giving 20 bits.
+
+Register file
+~~~~~~~~~~~~~
+
+The register file holds 16 entries of 20 bits per lane: 64 entries at four lanes, with one read port per lane (a 64-way read mux into each lane's operand register) and three write ports for the refill. Rows are clock-gated: a row's clock runs only in the cycle in which a write port writes it. Slots are allocated at refill and freed after the job's last read, so a pair computes from one slot while the next job's slot fills.
+
+Lanes
+~~~~~
+
+`LANES` is 4 (two pairs) or 5. A fifth lane works alone and takes the jobs whose parent has one child kept. With four lanes those jobs occupy a pair, and the second lane's result is dropped.
+
+Resets and initialisation
+-------------------------
+
+`rst_n` is registered at its pin and fanned out as a synchronous reset. One rising edge with `rst_n` low resets every control register, because all of them reset synchronously from that registered copy or from `rst_n` itself. `s_axis_tready` and `m_axis_tvalid` take `rst_n` directly, so no handshake completes after the first edge that samples it low. Initialisation needs no memory clear and ends within 4 cycles. The interface note (section "Resets") gives what is lost and how the input stream is realigned.
+
+Errors and limits
+-----------------
+
+- Marks closer than 512 frames are ignored. Malformed packets are handled as the interface note states.
+- A window longer than 65535 level-7 releases saturates N. The sums wrap modulo 2^64 only after about 2^26 releases.
+- Taps that do not sum to 32768 give another DC gain. Taps that do not form an orthogonal pair leak between bands. Neither is detected.
+- A configuration packet that changes the mask more than once between two marks takes the last mask, since only the pending set is written.
+
+Clocks and modes
+----------------
+
+One clock, `clk`, at 9.765625 ns in functional mode (`func`, `scan_en` low). In scan shift (`shift`, `scan_en` high) the same port runs at 40 ns. Clock gates take `scan_en` on their test enable. Full scan runs in eight balanced chains of about 620 flip-flops, stitched by placement, from `scan_in[i]` to `scan_out[i]`. No chain ends on the reset register at the pin.
+
+Port budgets (func): the sample stream has 3.9 ns of input and output delay because the hub abuts the block; the result stream 4.4 ns, because it passes the hub's write arbiter; `rst_n` 4.9 ns of input delay. Uncertainty is 0.3 ns for setup and 50 ps for hold, with 5% on-chip variation, at the slow corner (1.08 V, 125 C) and the fast corner.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle sized for 53% starting utilization. The six banks take 1.584 mm2. With about 0.68 mm2 of standard cells (4,950 scan flip-flops of 63.5 um2, about 720 hold buffers on the banks' data and mask inputs, whose hold time is 1.05 ns at the slow corner, and about 860 tie cells on the BIST inputs), the core is about 2,615 x 1,635 um. The first synthesis sets the real size.
+
+- History banks 0 and 1 stand flush with the north core edge with their pins facing south. Banks 2 and 3 stand below the engine band, mirrored so that their pins face north. The banks of a row are 100 um apart.
+- The engine band, about 450 um high between the two history rows, holds the register file and the lanes at its centre, in a placement region, and each bank's capture registers along its pin edge. Channels along every bank's pin edge are kept clear of other cells.
+- Sum banks 0 and 1 stand in the south-west and south-east corners, pins facing north. Between them, next to the stream pins, lie the sample input, the band accumulator, the RMS engine and the result output.
+- Pins: the streams, `clk` and `rst_n` on the south edge in the hub's order (integration notes), scan ports on the west edge.
+- Signals use Metal1 to Metal5. The banks block Metal1 to Metal4, so only Metal5 crosses them.
+- The grid is Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are also the block's supply pins. A macro grid puts Metal5 straps across each bank's VDD! stubs (64 of its 68 VDD! pins on Metal4 reach only 38.8 um from the pin edge) and across its array. VDD!, VDDARRAY! and VSS! have their own global connections. TopMetal2 belongs to the chip and carries nothing of the block.
