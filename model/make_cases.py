@@ -1,0 +1,342 @@
+#!/usr/bin/env python3
+import math
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import burdekin_model as bm  # noqa: E402
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES_DIR = ROOT / "tests" / "cases"
+
+FRAME_GAP = 198         # beat 0 gap for one frame every 200 cycles
+NO_TONE = 0xFFFFFFFF
+META_LINES = 11
+
+
+# TAP SETS
+def quantize(coefficients):
+    """Scale to unity DC gain in Q1.15 and put the rounding residue on the largest tap."""
+    total = sum(coefficients)
+    taps = [round(c * 32768 / total) for c in coefficients]
+    largest = max(range(len(taps)), key=lambda k: abs(taps[k]))
+    taps[largest] += 32768 - sum(taps)
+    return taps
+
+
+# Least-asymmetric Daubechies low-pass of 16 taps (symlet sym8), published values.
+SYM8 = quantize([
+    0.0018899503327594609, -0.0003029205147213668, -0.01495225833704823,
+    0.003808752013890615, 0.049137179673607506, -0.027219029917056003,
+    -0.05194583810770904, 0.3644418948353314, 0.7771857517005235,
+    0.4813596512583722, -0.061273359067658524, -0.1432942383508097,
+    0.007607487324917605, 0.03169508781149298, -0.0005421323317911481,
+    -0.0033824159510061256,
+])
+
+DEFAULT = list(bm.DEFAULT_TAPS)
+LOUD = [2 * t for t in DEFAULT]     # DC gain of 2 per level, so deep levels saturate
+
+
+def check_orthogonal(taps, limit=64):
+    # Double shifts of an orthogonal low-pass are uncorrelated, and its own
+    # energy is half the square of its sum, up to Q1.15 rounding.
+    for shift in range(0, len(taps), 2):
+        product = sum(taps[k] * taps[k + shift] for k in range(len(taps) - shift))
+        expected = 32768 * 32768 // 2 if shift == 0 else 0
+        if abs(product - expected) > limit * 32768:
+            raise ValueError(f"taps not orthogonal at shift {shift}")
+
+
+# SIGNALS
+def clip16(value):
+    return max(-32768, min(32767, int(round(value))))
+
+
+def mixture(seed, count, loud=(1, 6)):
+    """count frames of tones, noise and DC; the loud channels reach full scale."""
+    rng = random.Random(seed)
+    channels = []
+    for channel in range(bm.CHANNELS):
+        dc = rng.randint(-3000, 3000)
+        tones = []
+        for band in rng.sample(range(bm.BANDS), 3):
+            frequency = (2 * band + 1) * 1000 + rng.uniform(-600, 600)
+            tones.append((frequency, rng.uniform(800, 5000), rng.uniform(0, 2 * math.pi)))
+        if channel in loud:
+            dc = 9000 if channel % 2 else -9000
+            scale = 27000 / sum(amplitude for _, amplitude, _ in tones)
+            tones = [(f, a * scale, p) for f, a, p in tones]
+        sigma = rng.uniform(100, 800)
+        values = []
+        for n in range(count):
+            value = dc + rng.gauss(0, sigma)
+            for frequency, amplitude, phase in tones:
+                value += amplitude * math.sin(2 * math.pi * frequency * n / 512000 + phase)
+            values.append(clip16(value))
+        channels.append(values)
+    return [[channels[c][n] for c in range(bm.CHANNELS)] for n in range(count)]
+
+
+def tone_frames(bands, count, amplitude=16000):
+    frames = []
+    for n in range(count):
+        frames.append([round(amplitude * math.sin(2 * math.pi * (2 * band + 1) * 1000 * n / 512000))
+                       for band in bands])
+    return frames
+
+
+# STIMULUS BUILDER
+class Stream:
+    """Keeps frames on a fixed period by charging packets and resets to the next frame gap."""
+
+    def __init__(self, frame_gap=FRAME_GAP):
+        self.items = []
+        self.frame_gap = frame_gap
+        self.spent = 0
+
+    def frame(self, samples, mark=False, gap=None):
+        if gap is None:
+            gap = max(0, self.frame_gap - self.spent)
+            if self.frame_gap and self.spent > self.frame_gap:
+                raise ValueError("packets overrun the frame period")
+        self.items += bm.frame_beats(samples, mark, gap)
+        self.spent = 0
+
+    def packet(self, beats, gap):
+        self.items.append(beats[0]._replace(gap=gap))
+        self.items += [beat._replace(gap=0) for beat in beats[1:]]
+        self.spent += gap + len(beats)
+
+    def reset(self, mode, length, gap):
+        self.items.append(bm.Reset(mode, length, gap))
+        self.spent += gap + length
+
+
+def malformed_config(mask, taps, length, filler=0x7FFF7FFF7FFF7FFF):
+    beats = bm.config_beats(mask, taps)
+    beats = [beat._replace(tlast=0) for beat in beats]
+    beats += [bm.Beat(filler) for _ in range(length - len(beats))]
+    beats = beats[:length]
+    beats[-1] = beats[-1]._replace(tlast=1)
+    return beats
+
+
+def sustained(seed, frames, marks, packets=None, frame_gap=FRAME_GAP):
+    """Sacrificial frame, then frames 0..frames-1 with packets placed in the gap before a frame."""
+    packets = packets or {}
+    signal = mixture(seed, frames + 1)
+    stream = Stream(frame_gap)
+    stream.frame(signal[0], gap=0)
+    for n in range(frames):
+        if n in packets:
+            stream.packet(*packets[n])
+        stream.frame(signal[n + 1], mark=n in marks)
+    return stream.items
+
+
+def meta(frames=0, period=200, window=512, bands=None):
+    bands = bands or [NO_TONE] * bm.CHANNELS
+    return [frames, period] + list(bands) + [window]
+
+
+# CASES
+def case_workload():
+    packets = {
+        700: (bm.config_beats(0xF7, SYM8), 60),
+        1300: (bm.config_beats(0xFF, SYM8), 60),
+    }
+    items = sustained(1, 2049, {512, 1024, 1536, 2048}, packets)
+    return items, meta(frames=2049)
+
+
+def case_tones():
+    # The level-7 path spans about 1,900 input frames from zero history, so
+    # the last window starts at frame 1152 to hold steady-state samples only.
+    bands = (0, 4, 64, 75, 25, 37, 50, 70)
+    frames = 1665
+    signal = tone_frames(bands, frames + 1)
+    stream = Stream()
+    stream.frame(bm.CHANNELS * [0], gap=0)
+    for n in range(frames):
+        stream.frame(signal[n], mark=n in (1152, 1664))
+    return stream.items, meta(window=0, bands=bands)
+
+
+def case_ready_random():
+    packets = {300: (bm.config_beats(0xFF, LOUD), 60)}
+    return sustained(3, 1025, {512, 1024}, packets), meta()
+
+
+def case_ready_stall():
+    return sustained(4, 1537, {512, 1024, 1536}), meta()
+
+
+def case_resets():
+    signal = mixture(5, 3000)
+    position = iter(range(len(signal)))
+    stream = Stream()
+
+    def frames(count, marks=()):
+        for n in range(count):
+            stream.frame(signal[next(position)], mark=n in marks)
+
+    def beats_of_frame():
+        return bm.frame_beats(signal[next(position)], gap=max(0, FRAME_GAP - stream.spent))
+
+    # segment 0: reset of one cycle about 22 frames after the release at 255
+    stream.frame(signal[next(position)], gap=0)
+    frames(278)
+    stream.reset(0, 1, 100)
+
+    # segment 1: mode 1 reset between the beats of a frame
+    frames(201)
+    first, second = beats_of_frame()
+    stream.items.append(first)
+    stream.spent = 0
+    stream.reset(1, 3, 0)
+    stream.items.append(second._replace(gap=0))
+
+    # segment 2: one frame discarded, then a loud configuration as first packet
+    frames(1)
+    stream.packet(bm.config_beats(0x5A, LOUD), 40)
+    frames(200)
+    first, second = beats_of_frame()
+    stream.items.append(first)
+    stream.spent = 0
+    stream.reset(2, 7, 2)
+    stream.items.append(second._replace(gap=0))
+
+    # segment 3: reset inside a configuration packet
+    frames(200)
+    beats = bm.config_beats(0x0F, SYM8)
+    stream.packet(beats[:3], 60)
+    stream.reset(0, 2, 0)
+    stream.items += [beat._replace(gap=0) for beat in beats[3:]]
+    stream.spent += 2
+
+    # segments 4 and 5: two resets four cycles apart
+    frames(200)
+    stream.reset(0, 1, 50)
+    stream.reset(0, 3, 4)
+
+    # segment 6: the configuration packet is discarded, so all channels stay on
+    stream.packet(bm.config_beats(0x01, SYM8), 20)
+    frames(200)
+    stream.reset(0, 7, 100)
+
+    # segment 7: reset right before a frame with gap 0
+    stream.frame(signal[next(position)], gap=0)
+    frames(1025, marks=(512, 1024))
+    return stream.items, meta(period=0)
+
+
+def case_mask_drain():
+    # Window 0 keeps two channels only, because the testbench drains one
+    # record every 1,000 cycles here and eight channels would need 608,000.
+    packets = {
+        0: (bm.config_beats(0x81, DEFAULT), 40),
+        200: (bm.config_beats(0x24, DEFAULT), 60),
+        700: (bm.config_beats(0x0C, DEFAULT), 60),
+        1200: (bm.config_beats(0x21, DEFAULT), 60),
+    }
+    return sustained(6, 2049, {512, 1024, 1536, 2048}, packets), meta()
+
+
+def case_single_channel():
+    signal = mixture(7, 1026)
+    stream = Stream()
+    stream.frame(signal[0], gap=0)
+    stream.packet(bm.config_beats(0x01, DEFAULT), 40)
+    for n in range(1025):
+        if n == 300:
+            stream.packet(bm.config_beats(0x07, DEFAULT), 60)
+        stream.frame(signal[n + 1], mark=n in (512, 1024))
+    return stream.items, meta()
+
+
+def case_fast_input():
+    items = sustained(8, 1025, {512, 1024}, frame_gap=0)
+    return items, meta(period=0)
+
+
+def case_malformed():
+    def short_frame(samples, mark=False):
+        first, _ = bm.frame_beats(samples, mark)
+        return [first._replace(tlast=1)]
+
+    def long_frame(samples, mark=False, third_user=0):
+        first, second = bm.frame_beats(samples, mark)
+        third = bm.Beat(bm.pack16(samples[4:8][::-1]), 1, third_user)
+        return [first, second._replace(tlast=0), third]
+
+    # Window 1 runs on half taps (ties at every odd pair sum) and on a tap of
+    # -32768 whose high-pass flip is +32768.
+    seven_taps = SYM8[:8] + [0, 0, 0, 0, 0, 0, -32768, 16384]
+    three_taps = [16384, 16384] + [0] * 14
+
+    junk = mixture(90, 16, loud=range(8))
+    packets = {
+        50: (short_frame(junk[0]), 80),
+        120: (long_frame(junk[1]), 50),
+        150: (malformed_config(0xEF, seven_taps, 7), 40),
+        300: (short_frame(junk[2], mark=True), 80),
+        400: (malformed_config(0xFE, three_taps, 3), 40),
+        450: (long_frame(junk[3], third_user=2), 30),
+        513: (long_frame(junk[4], mark=True), 30),
+        600: (short_frame(junk[5]), 10),
+        601: (long_frame(junk[6]), 100),
+        800: (long_frame(junk[7], mark=True), 60),
+    }
+    items = sustained(9, 1025, {100, 511, 512, 1024}, packets)
+    return items, meta()
+
+
+CASES = {
+    "workload": case_workload,
+    "tones": case_tones,
+    "ready_random": case_ready_random,
+    "ready_stall": case_ready_stall,
+    "resets": case_resets,
+    "mask_drain": case_mask_drain,
+    "single_channel": case_single_channel,
+    "fast_input": case_fast_input,
+    "malformed": case_malformed,
+}
+
+
+# OUTPUT
+def write_case(name):
+    items, words = CASES[name]()
+    clips = [0, 0]
+    records = bm.run(items, clips)
+    folder = CASES_DIR / name
+    folder.mkdir(parents=True, exist_ok=True)
+
+    stimulus = [bm.encode_item(item) for item in items] + [bm.encode_item(None)]
+    expect = [bm.encode_record(record) for record in records] + [bm.encode_record(None)]
+    assert len(words) == META_LINES
+    (folder / "stimulus.hex").write_text(bm.hex_lines(stimulus))
+    (folder / "expect.hex").write_text(bm.hex_lines(expect))
+    (folder / "meta.hex").write_text("".join(f"{word:08x}\n" for word in words))
+
+    band0 = sum(1 for record in records if record.tuser == 0)
+    segments = sum(1 for item in items if isinstance(item, bm.Reset)) + 1
+    print(f"{folder.relative_to(ROOT)}: {len(items)} items, {segments} segments, "
+          f"{band0} band-0 and {len(records) - band0} RMS records, "
+          f"saturated outputs {clips[0]} low {clips[1]} high")
+
+
+def main(names):
+    check_orthogonal(SYM8)
+    check_orthogonal(DEFAULT)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        sys.exit(f"unknown case: {' '.join(unknown)} (cases: {' '.join(CASES)})")
+    for name in names or CASES:
+        write_case(name)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
