@@ -69,8 +69,8 @@ Each beat writes its part of the pending set as it arrives. The pending set beco
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 
-- A sample frame whose `s_axis_tlast` is not on its second beat is dropped, and every beat up to and including the next beat with `s_axis_tlast` high is taken and dropped.
-- A configuration packet that ends before its fifth beat keeps what its beats wrote. Beats after the fifth, up to the next `s_axis_tlast`, are taken and ignored.
+- A sample frame whose `s_axis_tlast` is not on its second beat is dropped, and every beat up to and including the next beat with `s_axis_tlast` high is taken and dropped. A frame with `s_axis_tlast` on its first beat is dropped alone. A dropped frame gets no frame number, and its window-start mark is ignored.
+- A configuration packet that ends before its fifth beat keeps what its beats wrote (a packet of one beat writes only the mask). Beats after the fifth, up to the next `s_axis_tlast`, are taken and ignored. The window-start bit of a configuration packet is ignored.
 
 Windows
 -------
@@ -116,7 +116,7 @@ Every level-7 release (frames 127, 255, ... modulo 128) gives each channel enabl
 RMS records
 ~~~~~~~~~~~
 
-When a window has ended and all its level-7 samples are summed, the block sends one RMS record for each band of each channel enabled in that window: channels in ascending order, and bands 0 to 75 within a channel. N is the number of level-7 releases in the window. The value is defined in the specification (section "Band sums and RMS").
+When a window has ended and all its level-7 samples are summed, the block sends one RMS record for each band of each channel enabled in that window: channels in ascending order, and bands 0 to 75 within a channel. N is the number of level-7 releases in the window, whatever the mask. The value is defined in the specification (section "Band sums and RMS").
 
 Order between the two record types
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
