@@ -1,8 +1,14 @@
 // Eight-channel wavelet-packet supraharmonic analyzer.
+
+// Lane count: 4 (two pairs) or 5 (two pairs and a solo lane).
+`ifndef BURDEKIN_LANES
+`define BURDEKIN_LANES 4
+`endif
+
 module burdekin
   import burdekin_pkg::*;
 #(
-  parameter int LANES = 4,
+  parameter int LANES = `BURDEKIN_LANES,
   localparam int RF_ADDRESS_BITS = $clog2(16 * LANES)
 ) (
   input  logic        clk,
@@ -47,7 +53,6 @@ module burdekin
   logic        window_start;
   logic [7:0]  mask_pending;
   logic [7:0]  mask_current;
-  logic [7:0]  mask_previous;
 
   // FRAMES
   logic       frame_valid;
@@ -197,7 +202,6 @@ module burdekin
     .window_start,
     .mask_pending,
     .mask_current,
-    .mask_previous,
     .tap_index,
     .tap_high,
     .tap_previous,
@@ -218,7 +222,6 @@ module burdekin
     .window_start,
     .mask_pending,
     .mask_current,
-    .mask_previous,
     .refill_valid,
     .refill_ready,
     .refill_channel,
@@ -280,9 +283,7 @@ module burdekin
 
   // HISTORY BANKS
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
-    history_port #(
-      .BANK (bank)
-    ) u_history_port (
+    history_port u_history_port (
       .clk,
       .reset,
       .child_write       (child_write[bank]),

@@ -1,4 +1,4 @@
-// Tap sets and channel masks for the pending, current and previous windows.
+// Tap sets of the pending, current and previous windows, and the channel masks.
 module coefficient_store
   import burdekin_pkg::*;
 #(
@@ -16,7 +16,6 @@ module coefficient_store
   input  logic                  window_start,
   output logic [7:0]            mask_pending,
   output logic [7:0]            mask_current,
-  output logic [7:0]            mask_previous,
 
   input  logic [LANES-1:0][3:0] tap_index,
   input  logic [LANES-1:0]      tap_high,
@@ -29,13 +28,9 @@ module coefficient_store
     if (reset) begin
       mask_pending <= 8'hFF;
       mask_current <= 8'hFF;
-      mask_previous <= 8'hFF;
     end else begin
       if (config_mask_write) mask_pending <= config_mask;
-      if (window_start) begin
-        mask_current <= mask_pending;
-        mask_previous <= mask_current;
-      end
+      if (window_start) mask_current <= mask_pending;
     end
   end
 

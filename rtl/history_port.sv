@@ -1,7 +1,5 @@
 // Port of one history bank: child writes, input writes and refill reads.
-module history_port #(
-  parameter int BANK = 0
-) (
+module history_port (
   input  logic        clk,
   input  logic        reset,
 

@@ -19,7 +19,6 @@ module job_scheduler
   // MASKS
   input  logic [7:0] mask_pending,
   input  logic [7:0] mask_current,
-  input  logic [7:0] mask_previous,
 
   // REFILL
   output logic       refill_valid,

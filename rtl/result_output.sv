@@ -63,6 +63,17 @@ module result_output (
     end
   end
 
+  // Every record is one beat, so tlast follows tvalid from its own register.
+  always_ff @(posedge clk) begin
+    if (!rst_n || reset) begin
+      m_axis_tlast <= 1'b0;
+    end else if (push || second_valid) begin
+      m_axis_tlast <= 1'b1;
+    end else if (pop) begin
+      m_axis_tlast <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       second_valid <= 1'b0;
@@ -93,7 +104,6 @@ module result_output (
   end
 
   assign m_axis_tuser = {1'b0, head_rms};
-  assign m_axis_tlast = 1'b1;
 
   // RESERVATIONS
   always_ff @(posedge clk) begin

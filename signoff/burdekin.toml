@@ -25,3 +25,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement; the RTL ties scan_out low"
+
+# FIVE LANES
+[[extra_bench]]
+top = "burdekin_tb"
+files = ["tb/burdekin_tb.sv"]
+defines = ["BURDEKIN_LANES=5"]
+plusargs = ["+test=workload", "+test=single_channel", "+test=fast_input"]
