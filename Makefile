@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/burdekin.toml
 THREADS ?= 8
 
-.PHONY: all model test-model bench mutants coverage place early check-floorplan check signoff clean
+.PHONY: all model test-model bench bench-lanes5 mutants coverage place early check-floorplan check signoff clean
 
 all: check
 
@@ -17,6 +17,9 @@ test-model:
 # FUNCTION
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+bench-lanes5:
+	signoff run $(SIGNOFF_CONFIG) -D design=designs/burdekin_lanes5.json --only design,bench -j $(THREADS) --out build/signoff/bench_lanes5
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(THREADS) --out build/signoff/mutants
@@ -34,7 +37,7 @@ check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
 # CI ENTRY
-check: test-model bench mutants early check-floorplan
+check: test-model bench bench-lanes5 mutants coverage early check-floorplan
 
 clean:
 	rm -rf build/*

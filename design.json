@@ -27,7 +27,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=tones", "+test=ready_random", "+test=ready_stall", "+test=resets",
-                 "+test=mask_drain", "+test=single_channel", "+test=fast_input", "+test=malformed"]
+                 "+test=mask_drain", "+test=single_channel", "+test=fast_input", "+test=malformed", "+test=window_numbers"]
   },
   "spec": "doc/specification.rst",
   "model": "model/burdekin_model.py",

@@ -293,6 +293,28 @@ def case_malformed():
     return items, meta()
 
 
+def case_window_numbers():
+    # Window numbers 64 and up need 32,768 frames, so windows 0 to 59 run with every
+    # channel disabled and no input gap. Four channels start at window 60, early enough
+    # for the level-7 path to settle before window 64 changes the taps and adds channel 1.
+    first_busy = 60 * bm.MIN_WINDOW
+    last_start = 64 * bm.MIN_WINDOW
+    frames = last_start + bm.MIN_WINDOW + 1
+    signal = mixture(10, frames + 1)
+    packets = {
+        first_busy - 100: (bm.config_beats(0xA5, SYM8), 20),
+        last_start - 100: (bm.config_beats(0xA7, DEFAULT), 20),
+    }
+    stream = Stream(frame_gap=0)
+    stream.frame(signal[0], gap=0)
+    stream.packet(bm.config_beats(0x00, DEFAULT), 40)
+    for n in range(frames):
+        if n in packets:
+            stream.packet(*packets[n])
+        stream.frame(signal[n + 1], mark=n > 0 and n % bm.MIN_WINDOW == 0)
+    return stream.items, meta(period=0)
+
+
 CASES = {
     "workload": case_workload,
     "tones": case_tones,
@@ -303,6 +325,7 @@ CASES = {
     "single_channel": case_single_channel,
     "fast_input": case_fast_input,
     "malformed": case_malformed,
+    "window_numbers": case_window_numbers,
 }
 
 

@@ -1,6 +1,10 @@
 include = "signoff/burdekin.limits.toml"
-design = "design.json"
+design = "$design"
 patience = 4
+
+# The five-lane build is a variant: -D design=designs/burdekin_lanes5.json
+[vars]
+design = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/burdekin/base/1_synth.v"
@@ -26,9 +30,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement; the RTL ties scan_out low"
 
-# FIVE LANES
-[[extra_bench]]
-top = "burdekin_tb"
-files = ["tb/burdekin_tb.sv"]
-defines = ["BURDEKIN_LANES=5"]
-plusargs = ["+test=workload", "+test=single_channel", "+test=fast_input"]

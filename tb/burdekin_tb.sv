@@ -3,7 +3,7 @@
 module burdekin_tb;
 
   // SIZES
-  localparam int STIMULUS_DEPTH = 1 << 16;
+  localparam int STIMULUS_DEPTH = 1 << 17;        // window 64 starts after 65,536 frame beats
   localparam int EXPECT_DEPTH = 1 << 16;
   localparam int META_LINES = 11;
   localparam int CHANNELS = 8;
