@@ -42,9 +42,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=tones",
+      "+test=ready_random",
+      "+test=ready_stall",
+      "+test=resets",
+      "+test=mask_drain",
       "+test=single_channel",
       "+test=fast_input",
-      "+test=resets"
+      "+test=malformed",
+      "+test=window_numbers"
     ]
   },
   "spec": "doc/specification.rst",

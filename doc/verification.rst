@@ -40,6 +40,9 @@ Bench runs
    * - malformed
      - Frames of one and three beats, configuration packets of three and seven beats, and marks before 512 frames.
      - Error cases of the interface note
+   * - window_numbers
+     - 64 windows of 512 frames, all channels off for the first 60 so that frames arrive every few cycles, then four channels and a tap change. Window numbers past 63 must be right.
+     - Window numbering
 
 Assertions in the RTL
 ---------------------
@@ -52,3 +55,20 @@ Model tests
 -----------
 
 tests/test_model.py holds the model to the arithmetic and the band mapping independently of the generated cases (`make test-model`).
+
+Five lanes
+----------
+
+The five-lane build is a variant of the design (designs/burdekin_lanes5.json, which sets BURDEKIN_LANES to 5). `make bench-lanes5` runs every bench run on it through the sign-off bench check. The mutant and coverage checks elaborate the default design only, at four lanes.
+
+Surviving mutants
+-----------------
+
+The mutant check leaves three survivors that no stimulus of the four-lane design reaches:
+
+- The node base of level 0 in the write-back's address (survivor 11). Jobs carry levels 1 to 7 only, so the write-back never looks up level 0.
+- Parent bit 0 of in-flight entry 6, and the allocation of entry 7 (survivors 17 and 27). At four lanes a job holds one of four register-file slots from issue until its slot is handed back, and each pair hands back at most once every 15 cycles, so at most six jobs are in flight and entries 6 and 7 are never written. At five lanes up to eight are in flight. Hand-made copies of both mutants in a scratch five-lane build failed the workload, fast_input and single_channel runs, but the sign-off mutant check does not run at five lanes.
+
+The window-number bit that survived earlier is caught by the window_numbers run, which takes 64 windows with every channel off for the first 60 (a frame every 5.5 cycles).
+
+A mutant check of the five-lane variant (`signoff run signoff/burdekin.toml -D design=designs/burdekin_lanes5.json --only mutants`, run by hand, not in CI) draws other mutants. Run when the variant had only four of the bench runs, it passed its bars but left seven survivors: the channel compare of the parent check (two bits), the solo-lane selection at level 5, the window-number bit, the band accumulator's parity compare, the scheduler's reservation flag and the output buffer's second entry. It has not been repeated with every run, so these stand as open.
