@@ -71,4 +71,7 @@ The mutant check leaves three survivors that no stimulus of the four-lane design
 
 The window-number bit that survived earlier is caught by the window_numbers run, which takes 64 windows with every channel off for the first 60 (a frame every 5.5 cycles).
 
-A mutant check of the five-lane variant (`signoff run signoff/burdekin.toml -D design=designs/burdekin_lanes5.json --only mutants`, run by hand, not in CI) draws other mutants. Run when the variant had only four of the bench runs, it passed its bars but left seven survivors: the channel compare of the parent check (two bits), the solo-lane selection at level 5, the window-number bit, the band accumulator's parity compare, the scheduler's reservation flag and the output buffer's second entry. It has not been repeated with every run, so these stand as open.
+A mutant check of the five-lane variant (`signoff run signoff/burdekin.toml -D design=designs/burdekin_lanes5.json --only mutants`, run by hand, not in CI) draws other mutants and passes its bars with two survivors, both open:
+
+- Bit 1 of the channel compare in the parent check stuck at 0. The same mutant is caught by mask_drain at four lanes. At five lanes it survived every run, including single_channel with channel 7 alone, so another wait in the scheduler may cover the missed compare there; this has not been worked out.
+- The kept-node count of level 5 in the solo-lane selection. The mutant sends the single-child job of level 5 to a pair instead of the solo lane, and the write-back still drops the child that is not kept, so no result changes.

@@ -245,14 +245,17 @@ def case_mask_drain():
 
 
 def case_single_channel():
-    signal = mixture(7, 1026)
+    signal = mixture(7, 1538)
     stream = Stream()
     stream.frame(signal[0], gap=0)
     stream.packet(bm.config_beats(0x01, DEFAULT), 40)
-    for n in range(1025):
+    for n in range(1537):
         if n == 300:
             stream.packet(bm.config_beats(0x07, DEFAULT), 60)
-        stream.frame(signal[n + 1], mark=n in (512, 1024))
+        # Channel 7 alone sets every bit of the channel number that the parent check compares.
+        if n == 800:
+            stream.packet(bm.config_beats(0x80, DEFAULT), 60)
+        stream.frame(signal[n + 1], mark=n in (512, 1024, 1536))
     return stream.items, meta()
 
 
