@@ -67,7 +67,7 @@ Surviving mutants
 The mutant check leaves three survivors that no stimulus of the four-lane design reaches:
 
 - The node base of level 0 in the write-back's address (survivor 11). Jobs carry levels 1 to 7 only, so the write-back never looks up level 0.
-- Parent bit 0 of in-flight entry 6, and the allocation of entry 7 (survivors 17 and 27). At four lanes a job holds one of four register-file slots from issue until its slot is handed back, and each pair hands back at most once every 15 cycles, so at most six jobs are in flight and entries 6 and 7 are never written. At five lanes up to eight are in flight. Hand-made copies of both mutants in a scratch five-lane build failed the workload, fast_input and single_channel runs, but the sign-off mutant check does not run at five lanes.
+- Parent bit 0 of in-flight entry 6, and the allocation of entry 7 (survivors 17 and 27). At four lanes a job holds one of four register-file slots from issue until its slot is handed back, and each pair hands back at most once every 15 cycles, so at most six jobs are in flight and entries 6 and 7 are never written. At five lanes up to eight are in flight. Hand-made copies of both mutants in a scratch five-lane build failed the workload, fast_input and single_channel runs, but the mutant check of the default design runs at four lanes.
 
 The window-number bit that survived earlier is caught by the window_numbers run, which takes 64 windows with every channel off for the first 60 (a frame every 5.5 cycles).
 
