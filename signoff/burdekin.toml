@@ -30,3 +30,40 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after global placement; the RTL ties scan_out low"
 
+
+# PORT BUDGETS OUTSIDE THE SPECIFICATION'S
+# Scan ports in func are held by case analysis; shift keeps the stream budgets of func.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+output_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[1]", "m_axis_tdata[31]", "m_axis_tdata[35]", "m_axis_tdata[36]", "m_axis_tdata[37]", "m_axis_tdata[38]", "m_axis_tdata[39]"]
+reason = "record type codes 2 and 3 are never sent; band numbers stay below 128 and channel numbers below 8, so the top bits of those record fields are zero by the record format"

@@ -1,0 +1,18 @@
+# CORE CLOCK
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.3 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift mode holds scan_en high, so every flop loads its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# PORTS
+set scan_budget 10.0
+source constraints/burdekin_ports.tcl

@@ -1,0 +1,96 @@
+# Run from the project root: make -f flow/flow.mk synth floorplan place
+# A stage reruns when the content of its inputs changes, whatever their dates.
+
+flow: place
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eo pipefail -c
+
+FLOW_BUILD := build/flow
+FLOW_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/burdekin/base
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+THREADS ?= 8
+PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
+PLACED_DEF := $(FLOW_RESULTS)/3_place.def
+
+ifeq ($(wildcard flow/flow.mk),)
+  $(error run this from the project root)
+endif
+
+VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
+
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+        WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(THREADS) VERILOG_FILES="$(VERILOG_FILES)"
+ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2)
+
+# STAGE KEYS
+SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk $(wildcard constraints/*)
+FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepouts.tcl \
+                    flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_pdn.tcl \
+                    flow/parasitics.tcl flow/write_def.tcl
+GP_INPUTS := flow/scan_stitch.tcl flow/check_sdc.tcl
+PLACE_INPUTS := flow/release_region.tcl flow/repair_setup.tcl
+
+.PHONY: FORCE
+FORCE:
+
+$(FLOW_STAMPS)/synth.key: FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@test -n "$(VERILOG_FILES)" || { echo "no RTL: design.json lists no rtl/ files"; exit 1; }
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/floorplan.key: $(FLOW_STAMPS)/synth.key FORCE
+	@sha256sum $< $(FLOORPLAN_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/gp.key: $(FLOW_STAMPS)/floorplan.key FORCE
+	@sha256sum $< $(GP_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/place.key: $(FLOW_STAMPS)/gp.key FORCE
+	@sha256sum $< $(PLACE_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# SYNTHESIS
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
+	rm -f $(FLOW_STAMPS)/*.done
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# FLOORPLAN
+# Supplies and macros are checked at the end of the grid step (check_pdn.tcl).
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.key $(FLOW_STAMPS)/synth.done
+	rm -f $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/gp.done $(FLOW_STAMPS)/place.done
+	$(ORFS) do-floorplan
+	DB=2_floorplan.odb DEF=2_floorplan.def $(call ORFS_RUN,write_def.tcl,write_def_floorplan)
+	touch $@
+
+# GLOBAL PLACEMENT AND CONSTRAINT CHECKS
+$(FLOW_STAMPS)/gp.done: $(FLOW_STAMPS)/gp.key $(FLOW_STAMPS)/floorplan.done
+	rm -f $(FLOW_STAMPS)/gp.done $(FLOW_STAMPS)/place.done
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	for mode in flow func shift; do \
+	  DB=3_3_place_gp.odb SDC=$(CURDIR)/constraints/burdekin_$$mode.sdc \
+	    $(call ORFS_RUN,check_sdc.tcl,check_sdc_$$mode); done
+	touch $@
+
+# DETAILED PLACEMENT
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key $(FLOW_STAMPS)/gp.done
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	DB=3_place.odb DEF=3_place.def $(call ORFS_RUN,write_def.tcl,write_def_place)
+	touch $@
+
+.PHONY: flow synth floorplan gp place report flow-clean
+synth: $(FLOW_STAMPS)/synth.done
+floorplan: $(FLOW_STAMPS)/floorplan.done
+gp: $(FLOW_STAMPS)/gp.done
+place: $(FLOW_STAMPS)/place.done
+
+# PLACED REPORT
+report: place
+	DB=3_place.odb SDC=$(CURDIR)/constraints/burdekin_func.sdc $(call ORFS_RUN,report_place.tcl,report_place)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def=$(PLACED_DEF) -rd png=$(FLOW_BUILD)/placed.png
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_STAMPS)
