@@ -18,22 +18,56 @@
     "rtl/burdekin.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 9.765625, "target_ns": 9.765625}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 9.765625,
+      "target_ns": 9.765625
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "burdekin_tb",
-    "files": ["tb/burdekin_tb.sv"],
+    "files": [
+      "tb/burdekin_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=tones", "+test=ready_random", "+test=ready_stall", "+test=resets",
-                 "+test=mask_drain", "+test=single_channel", "+test=fast_input", "+test=malformed", "+test=window_numbers"]
+    "plusargs": [
+      "+test=workload",
+      "+test=tones",
+      "+test=ready_random",
+      "+test=ready_stall",
+      "+test=resets",
+      "+test=mask_drain",
+      "+test=single_channel",
+      "+test=fast_input",
+      "+test=malformed",
+      "+test=window_numbers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/burdekin_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/burdekin_func.sdc", "constraints/burdekin_shift.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/burdekin_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

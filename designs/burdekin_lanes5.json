@@ -62,8 +62,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/burdekin_func.sdc",
-      "constraints/burdekin_shift.sdc"
+      "constraints/burdekin_func.sdc"
     ]
   },
   "goal": null,
