@@ -29,6 +29,7 @@ coverage:
 
 # FLOW
 include flow/flow.mk
+include views/views.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early

@@ -1,0 +1,10 @@
+# MODE SDC WITH RESOLVED PORT BUDGETS
+# The mode files count port budgets from the mean clock arrival of this layout; written out here,
+# the reference is explicit, so the hand-off SDC needs nothing outside itself.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib
+read_db $::env(VIEW_ODB)
+set ::clock_tree_built 1
+read_sdc constraints/burdekin_$::env(VIEW_MODE).sdc
+write_sdc -no_timestamp $::env(VIEW_DIR)/burdekin_$::env(VIEW_MODE).sdc
