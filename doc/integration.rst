@@ -16,6 +16,13 @@ All stream pins, `clk` and `rst_n` are on the south edge, in the hub's order fro
 
 The sample stream lies in the west half, the result stream in the east half. The scan ports are on the west edge, from south to north: `scan_en`, then `scan_in[i]` and `scan_out[i]` for i = 0 to 7.
 
+Supplies
+--------
+
+The block's supply pins are its vertical TopMetal1 straps, 6 um wide at a pitch of 75.6 um, VDD and VSS alternating 37.8 um apart, across the full core height. Inside, Metal1 rails reach them by via stacks, and each bank has its own Metal5 straps across its Metal4 supply pins (VDD!, VDDARRAY! and VSS!, all joined to VDD and VSS). TopMetal2 carries nothing of the block and is free for the chip.
+
+The chip is expected to feed the block from horizontal TopMetal2 straps at a pitch of 180 um, VDD and VSS alternating every 90 um, the first VDD strap 45 um above the die's south edge. Sign-off judges static IR drop with one feed point at each crossing of such a strap with a block strap of the same net (signoff/burdekin_feeds.toml, written by scripts/feed_points.tcl). The limit of 3% per rail is the block's share; the chip's own drop comes on top.
+
 Clocking and reset
 ------------------
 

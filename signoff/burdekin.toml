@@ -1,4 +1,4 @@
-include = "signoff/burdekin.limits.toml"
+include = ["signoff/burdekin.limits.toml", "signoff/burdekin_feeds.toml"]
 design = "$design"
 patience = 4
 
