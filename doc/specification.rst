@@ -150,4 +150,4 @@ The die is a 1.6:1 rectangle sized for 53% starting utilization. The six banks t
 - Sum banks 0 and 1 stand in the south-west and south-east corners, pins facing north. Between them, next to the stream pins, lie the sample input, the band accumulator, the RMS engine and the result output.
 - Pins: the streams, `clk` and `rst_n` on the south edge in the hub's order (integration notes), scan ports on the west edge.
 - Signals use Metal1 to Metal5. The banks block Metal1 to Metal4, so only Metal5 crosses them.
-- The grid is Metal1 rails, horizontal Metal5 straps and vertical TopMetal1 straps, which are also the block's supply pins. A macro grid puts Metal5 straps across each bank's VDD! stubs (64 of its 68 VDD! pins on Metal4 reach only 38.8 um from the pin edge) and across its array. VDD!, VDDARRAY! and VSS! have their own global connections. TopMetal2 belongs to the chip and carries nothing of the block.
+- The grid is Metal1 rails joined by via stacks to vertical TopMetal1 straps (6 um every 75.6 um), which are also the block's supply pins. Metal5 carries straps only over the banks: in the rest of the core, the grid generator could not stack the rails' vias past Metal5 straps. Each bank's macro grid puts a pair of Metal5 straps inside its VDD! stub band (64 of its 68 VDD! pins on Metal4 reach only 38.8 um from the pin edge) and more across its array. VDD!, VDDARRAY! and VSS! have their own global connections. TopMetal2 belongs to the chip and carries nothing of the block.

@@ -1,7 +1,7 @@
 # Run from the project root: make -f flow/flow.mk synth floorplan place
 # A stage reruns when the content of its inputs changes, whatever their dates.
 
-flow: place
+flow: gds
 
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -eo pipefail -c
@@ -19,7 +19,7 @@ endif
 
 VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if f.startswith("rtl/")))' 2>/dev/null)
 
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/backend.mk \
         WORK_HOME=$(FLOW_BUILD) NUM_CORES=$(THREADS) VERILOG_FILES="$(VERILOG_FILES)"
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2)
 
@@ -30,6 +30,9 @@ FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/
                     flow/parasitics.tcl flow/write_def.tcl
 GP_INPUTS := flow/scan_stitch.tcl flow/check_sdc.tcl
 PLACE_INPUTS := flow/release_region.tcl flow/repair_setup.tcl
+CTS_INPUTS := flow/backend.mk flow/sram_clock_off.tcl flow/cts_repair.tcl flow/report_corners.tcl \
+              flow/report_clock.tcl constraints/burdekin_flow.sdc constraints/burdekin_ports.tcl
+GRT_INPUTS := flow/grt_report.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -50,6 +53,14 @@ $(FLOW_STAMPS)/gp.key: $(FLOW_STAMPS)/floorplan.key FORCE
 
 $(FLOW_STAMPS)/place.key: $(FLOW_STAMPS)/gp.key FORCE
 	@sha256sum $< $(PLACE_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/cts.key: $(FLOW_STAMPS)/place.key FORCE
+	@sha256sum $< $(CTS_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/grt.key: $(FLOW_STAMPS)/cts.key FORCE
+	@sha256sum $< $(GRT_INPUTS) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # SYNTHESIS
@@ -81,11 +92,53 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key $(FLOW_STAMPS)/gp.done
 	DB=3_place.odb DEF=3_place.def $(call ORFS_RUN,write_def.tcl,write_def_place)
 	touch $@
 
-.PHONY: flow synth floorplan gp place report flow-clean
+# CLOCK TREE AND REPAIR
+# The tree is checked at the typical corner too, where the clock-pin slew is judged.
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key $(FLOW_STAMPS)/place.done
+	rm -f $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/gds.done
+	$(ORFS) do-4_1_cts do-4_cts
+	DB=4_cts.odb $(call ORFS_RUN,report_clock.tcl,report_clock)
+	touch $@
+
+# GLOBAL ROUTE
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
+	rm -f $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/gds.done
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# DETAILED ROUTE, FILL AND FINAL REPORT
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+	rm -f $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/gds.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	touch $@
+
+# GDS
+# Every port must carry its label on the text datatype, for the kit's DRC and for Magic's extraction.
+$(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/route.done
+	$(ORFS) do-gds
+	$(PYTHON_EXE) flow/check_gds.py --gds $(FLOW_RESULTS)/6_final.gds --def $(FLOW_RESULTS)/6_final.def --top burdekin
+	touch $@
+
+# The synthesized netlist, under the name that sign-off reads.
+$(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.done
+	cp $(FLOW_RESULTS)/1_2_yosys.v $@
+
+# SIGN-OFF
+SIGNOFF_CONFIG ?= signoff/burdekin.toml
+
+signoff: $(FLOW_STAMPS)/gds.done $(FLOW_RESULTS)/1_synth.v
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
+
+.PHONY: flow synth floorplan gp place cts grt route gds signoff report flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 gp: $(FLOW_STAMPS)/gp.done
 place: $(FLOW_STAMPS)/place.done
+cts: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
+route: $(FLOW_STAMPS)/route.done
+gds: $(FLOW_STAMPS)/gds.done
 
 # PLACED REPORT
 report: place
