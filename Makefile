@@ -30,6 +30,7 @@ coverage:
 # FLOW
 include flow/flow.mk
 include views/views.mk
+include scripts/checks.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
