@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the port boundaries and corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A second reading of the plan added rows S1 to S3.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the port boundaries and corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A second reading of the plan added rows S1 to S3, and the first layout added row F1.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,8 @@ The plan was reviewed before design work by working concrete cases through it: a
      - medium
      - The readout copies its window's mask and N when it starts, and a window that ends while a readout runs keeps its own copy until its readout starts.
      - Bench run `mask_drain` (one record taken every 1,000 cycles, mask changes each window).
+   * - F1
+     - With the history banks 100 um apart, the channel between the lower pair carries most nets from the south logic to the engine band on vertical tracks of Metal2 and Metal4 only, and global routing kept over 6,000 overflows.
+     - medium
+     - The banks stand 200 um apart, no cells stand in the lower channel, and global routing gets its own layer adjustments.
+     - Global route with no overflow (run record, "Clock tree and routing").

@@ -145,7 +145,7 @@ Floorplan
 
 The die is a 1.6:1 rectangle sized for 53% starting utilization. The six banks take 1.584 mm2. With about 0.68 mm2 of standard cells (4,950 scan flip-flops of 63.5 um2, about 720 hold buffers on the banks' data and mask inputs, whose hold time is 1.05 ns at the slow corner, and about 860 tie cells on the BIST inputs), the core is about 2,615 x 1,635 um. The first synthesis sets the real size.
 
-- History banks 0 and 1 stand flush with the north core edge with their pins facing south. Banks 2 and 3 stand below the engine band, mirrored so that their pins face north. The banks of a row are 100 um apart.
+- History banks 0 and 1 stand flush with the north core edge with their pins facing south. Banks 2 and 3 stand below the engine band, mirrored so that their pins face north. The banks of a row are 200 um apart, and no cells stand in the channel between banks 2 and 3: that channel carries most nets between the south logic and the engine band, and at 100 um global routing overflowed at both its ends.
 - The engine band, about 450 um high between the two history rows, holds the register file and the lanes at its centre, in a placement region, and each bank's capture registers along its pin edge. Channels along every bank's pin edge are kept clear of other cells.
 - Sum banks 0 and 1 stand in the south-west and south-east corners, pins facing north. Between them, next to the stream pins, lie the sample input, the band accumulator, the RMS engine and the result output.
 - Pins: the streams, `clk` and `rst_n` on the south edge in the hub's order (integration notes), scan ports on the west edge.

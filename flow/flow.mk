@@ -1,4 +1,4 @@
-# Run from the project root: make -f flow/flow.mk synth floorplan place
+# Run from the project root: make -f flow/flow.mk place, or gds for the whole flow
 # A stage reruns when the content of its inputs changes, whatever their dates.
 
 flow: gds
@@ -31,8 +31,8 @@ FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/
 GP_INPUTS := flow/scan_stitch.tcl flow/check_sdc.tcl
 PLACE_INPUTS := flow/release_region.tcl flow/repair_setup.tcl
 CTS_INPUTS := flow/backend.mk flow/sram_clock_off.tcl flow/cts_repair.tcl flow/report_corners.tcl \
-              flow/report_clock.tcl constraints/burdekin_flow.sdc constraints/burdekin_ports.tcl
-GRT_INPUTS := flow/grt_report.tcl
+              constraints/burdekin_flow.sdc constraints/burdekin_ports.tcl
+GRT_INPUTS := flow/grt_layers.tcl flow/grt_report.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -93,12 +93,14 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key $(FLOW_STAMPS)/gp.done
 	touch $@
 
 # CLOCK TREE AND REPAIR
-# The tree is checked at the typical corner too, where the clock-pin slew is judged.
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key $(FLOW_STAMPS)/place.done
 	rm -f $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/grt.done $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/gds.done
 	$(ORFS) do-4_1_cts do-4_cts
-	DB=4_cts.odb $(call ORFS_RUN,report_clock.tcl,report_clock)
 	touch $@
+
+# The built tree at the typical corner, where sign-off judges the clock-pin slew.
+clock-report: cts
+	DB=4_cts.odb $(call ORFS_RUN,report_clock.tcl,report_clock)
 
 # GLOBAL ROUTE
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
@@ -124,13 +126,17 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/route.done
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.done
 	cp $(FLOW_RESULTS)/1_2_yosys.v $@
 
+# ROUTED PICTURE
+picture: $(FLOW_STAMPS)/route.done
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def=$(FLOW_RESULTS)/6_final.def -rd png=$(FLOW_BUILD)/routed.png
+
 # SIGN-OFF
 SIGNOFF_CONFIG ?= signoff/burdekin.toml
 
 signoff: $(FLOW_STAMPS)/gds.done $(FLOW_RESULTS)/1_synth.v
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
 
-.PHONY: flow synth floorplan gp place cts grt route gds signoff report flow-clean
+.PHONY: flow synth floorplan gp place cts clock-report grt route gds signoff picture report flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 gp: $(FLOW_STAMPS)/gp.done

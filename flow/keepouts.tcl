@@ -56,6 +56,20 @@ foreach inst [$block getInsts] {
   puts "Keep-out: [$inst getName] pins face [expr {$pins_low > $pins_high ? "south" : "north"}]"
 }
 
+# CHANNEL BETWEEN THE LOWER BANKS
+# No rows stand between history banks 2 and 3, so that the channel keeps all its tracks for routing.
+set lower {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match *u_history_port* [$inst getName]] && [$inst getOrient] eq "MX"} {
+    lappend lower [$inst getBBox]
+  }
+}
+if {[llength $lower] != 2} {
+  error "Keep-out: found [llength $lower] lower history banks"
+}
+cut_rows_around $block [tcl::mathfunc::min {*}[lmap box $lower {$box xMax}]] [tcl::mathfunc::min {*}[lmap box $lower {$box yMin}]] \
+  [tcl::mathfunc::max {*}[lmap box $lower {$box xMin}]] [tcl::mathfunc::max {*}[lmap box $lower {$box yMax}]]
+
 # ENGINE REGION
 # The register file and the lanes are held to the middle of the engine band, between the two rows of history banks.
 set banks {}

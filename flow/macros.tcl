@@ -33,7 +33,9 @@ if {[dict size $banks] != 6} {
 set master [[dict get $banks history_0] getMaster]
 set width [$master getWidth]
 set height [$master getHeight]
-set gap [expr {100 * $dbu}]
+# The history banks stand 200 um apart. The channel between the lower pair carries most nets between the
+# south logic and the engine band, and at 100 um global routing overflowed at both its ends.
+set gap [expr {200 * $dbu}]
 set band [expr {round($::env(ENGINE_BAND) * $dbu)}]
 set center_x [expr {($core_lx + $core_ux) / 2}]
 

@@ -1,4 +1,4 @@
-# Renders a DEF with its LEFs to a PNG, for a look at the placement.
+# Renders a DEF with its LEFs to a PNG, for a look at the placement or the routing.
 # klayout -zz -r flow/picture.py -rd def=FILE.def -rd png=FILE.png
 import os
 import pya
