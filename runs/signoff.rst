@@ -17,7 +17,7 @@ Failed:
     fail capacitance/func/slow_1p08V_125C: 34 pins over; worst u_register_file/place23900/X 584.4 fF (at most 300)
     fail slew/func/slow_1p08V_125C: 30 pins over; worst gen_lane[2].u_mac_lane/place21685/A 4.452 ns (at most 2.507)
 
-The shift mode fails the same items with the same figures. Sign-off's extraction reads 1.0 ns more setup loss than the flow's own final report (-2.80 ns), since it takes maximum RC at the slow corner.
+The shift mode fails the same items with the same figures. Sign-off reads 1.0 ns more setup loss than the flow's own final report (-2.80 ns); its slow corner takes maximum RC, 1.12 times the nominal capacitance by its own note, which is the likely reason.
 
 Diagnosis: the setup, slew and capacitance misses are one cause. The last gate of a lane's 64-way read drives the wire to its operand register directly, and some lanes stand far from the register file once the engine region is released before legalization; the read address reaches the mux through trees of buf_1 cells. The hold misses are the banks' data inputs, whose hold time is large, and the clock slew is one leaf net that routing stretched.
 

@@ -1,0 +1,134 @@
+# TREE LEAVES
+# The ungated tree is walked from the clock port through its buffers. A leaf drives registers only.
+set block [ord::get_db_block]
+set root [[$block findBTerm clk] getNet]
+
+proc clock_buffer {inst} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  return [expr {$cell ne "NULL" && [$cell is_buffer]}]
+}
+
+set leaves {}
+set trunk_nets {}
+set nets [list $root]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  set sinks {}
+  set branches 0
+  set gated 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_buffer $inst]} {
+      incr branches
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      incr gated
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$branches == 0 && $gated == 0 && $net ne $root} {
+    dict set leaves $net [llength $sinks]
+  } elseif {$branches > 0} {
+    lappend trunk_nets $net
+  }
+}
+
+# DISPLACED BRANCH BUFFERS
+# Where a branch point falls inside a bank, the tree builder moves its buffer past the bank's far edge, up to
+# 800 um from its loads, which then see a slow edge. Such a net gets a buffer at the middle of its loads.
+set dbu [$block getDbUnitsPerMicron]
+set far [expr {250 * $dbu}]
+set moved 0
+foreach net [concat [dict keys $leaves] $trunk_nets] {
+  set x 0
+  set y 0
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {[$iterm isOutputSignal]} {
+      set driver $box
+    } else {
+      incr x [$box xCenter]
+      incr y [$box yCenter]
+      incr loads
+    }
+  }
+  if {$driver eq "" || $loads == 0} {
+    continue
+  }
+  set x [expr {$x / $loads}]
+  set y [expr {$y / $loads}]
+  if {abs([$driver xCenter] - $x) + abs([$driver yCenter] - $y) > $far} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load $iterm
+      }
+    }
+    set name [$net getName]
+    insert_buffer -net $name -buffer_cell sg13g2_buf_16 -buffer_name ${name}_near -net_name ${name}_near \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    # insert_buffer numbers the names it is given, so the loads' new net is found from one of them.
+    set near [$load getNet]
+    $near setSigType CLOCK
+    if {[dict exists $leaves $net]} {
+      set sinks [dict get $leaves $net]
+      dict unset leaves $net
+      dict set leaves $near $sinks
+    }
+    incr moved
+  }
+}
+puts "Clock: $moved nets buffered near their loads"
+
+# SRAM CLOCKS ON THE REGISTER TREE
+# Each bank's clock pin joins the nearest leaf that is below the fanout limit of 8.
+foreach iterm $::sram_clock_pins {
+  set box [$iterm getBBox]
+  set best ""
+  dict for {net loads} $leaves {
+    if {$loads >= 8} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        set distance [expr {abs([[$driver getBBox] xCenter] - [$box xCenter]) + abs([[$driver getBBox] yCenter] - [$box yCenter])}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "Clock: no leaf has room for [$iterm getName]"
+  }
+  $iterm connect $best
+  dict incr leaves $best
+  puts [format "Clock: %s on %s, %.0f um from its buffer" [$iterm getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# CONSTRAINTS AGAINST THE TREE
+# The port budgets count from the registers' mean clock arrival, known only now, so the SDC is read again.
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] report_corners.tcl]
+report_corners cts_before_repair
+
+# TIMING REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_corners cts
