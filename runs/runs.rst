@@ -69,3 +69,12 @@ Every run below was made at LANES = 4 on the full design, with 8 threads. Timing
      - 0 (router)
      - 0.921
      - routing.rst
+   * - sign-off, layout and timing groups
+     - routed database
+     - -3.830
+     - -14.88
+     - -0.056 fast
+     - 0
+     - 0 (router); DRC not finished
+     - 0.921
+     - signoff.rst

@@ -4,7 +4,7 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 ![Layout](runs/layout.png)
 
-**Status: not signed off.** The RTL passes every bench run. The layout is routed, and the first whole sign-off run is recorded in runs/signoff.rst. Open items stand in signoff/pending.
+**Status: not signed off.** The RTL passes every bench run. The layout is routed with no router violation, but setup at the slow corner misses by 3.83 ns on the register-file read paths, and a few hold, slew and capacitance items miss too (runs/signoff.rst). Open items stand in signoff/pending.
 
 ## Targets
 
@@ -20,8 +20,12 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 | Mutants | 85% overall, 70% in control | 90.0% and 100% | signoff mutants |
 | Cells | about 32,000, at most 64,000 | 48,117 after synthesis (without ABC's buffers), 61,742 placed | runs/first_synthesis.rst, runs/placement.rst |
 | Outline | 1.6:1, 53% starting utilization | 2673.6 x 1670.8 um core, 52.7% | runs/first_synthesis.rst |
-| Clock, slow corner, 5% OCV, 0.3 ns uncertainty | WNS at least 0 | see runs/runs.rst | runs/routing.rst |
-| Static IR drop | at most 3% per rail | see runs/signoff.rst | sign-off |
+| Setup, slow corner, 5% OCV, 0.3 ns uncertainty | slack at least 0 | +0.001 ns placed; -3.83 ns routed | runs/placement.rst, runs/signoff.rst |
+| Hold, every corner | slack at least 0 | -0.056 ns routed (6 bank data pins) | runs/signoff.rst |
+| Clock-pin slew at typical | at most 150 ps | 355 ps at one of 5,569 pins | runs/signoff.rst |
+| Global-route overflow, router violations | 0 | 0 and 0 | runs/routing.rst |
+| Static IR drop | at most 3% per rail | sign-off ir passes | runs/signoff.rst |
+| LVS, gate-level simulation, equivalence | pass | pass | runs/signoff.rst |
 
 ## Using it
 
@@ -46,8 +50,9 @@ Other targets: `make model` rebuilds the bench cases from the reference model; `
 
 ## Open items
 
-As of the commit that carries this file:
+As of the commit that carries this file (the last commit on main when this was written):
 
 - The four-state reset check fails (signoff/pending, row `xprop`): Icarus does not compile the RTL, and two registers need a reset for it to pass.
-- The items that the first whole sign-off run failed are listed in signoff/pending with their figures.
-- The RTL is not frozen yet.
+- Setup, hold, clock-pin slew, slew and capacitance on the routed layout, and the rtl check's register comparison, each listed in signoff/pending with its figure and cause. The DRC of the whole run had not finished; the decks that had finished found no marker.
+- The RTL is not frozen yet: the read path of the register file is to get a pre-decoded row select.
+- The hand-off view targets (`make views`) exist but the views have not been built from the final database.
