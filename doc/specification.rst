@@ -105,7 +105,7 @@ Pipeline
 ~~~~~~~~
 
 - A refill reads the six words of the parent node, one a cycle, and writes the 16 newest samples into a free 16-entry slot of the register file, three a cycle. A history read is clocked at cycle 0, captured at the bank pins at cycle 1 with no logic before the capture register, selected and unpacked at cycle 2, and written into the register file at cycle 3. The limit is 4 cycles, and the capture register keeps the slow-corner access time of 7.3 to 7.5 ns alone in its cycle.
-- A lane reads one entry a cycle into its operand register (a single-cycle 64-way read), multiplies in two stages, accumulates in one 40-bit loop that closes in one cycle, rounds and saturates in one stage, and loads its write-back register. The last register-file read of a job reaches the write-back register 6 cycles later.
+- A lane reads one entry a cycle into its operand register (a single-cycle read of one of 64 entries), multiplies in two stages, accumulates in one 40-bit loop that closes in one cycle, rounds and saturates in one stage, and loads its write-back register. The last register-file read of a job reaches the write-back register 6 cycles later.
 - The write-back register drives the history bank through a fall-through queue, and child writes go ahead of input writes and refill reads. The two lanes of a pair write one cycle apart, and a pair does not start a job on a bank within two cycles of another start on that bank, so a child sample is written at most 7 cycles after its job's last register-file read. An assertion in the RTL holds both latency limits.
 - Level-7 samples go to the band accumulator instead, which squares them and adds them to the window's sum bank by read-modify-write. Band-0 samples also go to the output buffer.
 - A shared divide-and-root unit computes one RMS value at a time: a restoring division giving 39 quotient bits, then a restoring square root giving 20 bits.
@@ -113,7 +113,7 @@ Pipeline
 Register file
 ~~~~~~~~~~~~~
 
-The register file holds 16 entries of 20 bits per lane: 64 entries at four lanes, with one read port per lane (a 64-way read mux into each lane's operand register) and three write ports for the refill. Rows are clock-gated: a row's clock runs only in the cycle in which a write port writes it. Slots are allocated at refill and freed after the job's last read, so a pair computes from one slot while the next job's slot fills.
+The register file holds 16 entries of 20 bits per lane: 64 entries at four lanes, with one read port per lane and three write ports for the refill. A read port selects with two one-hot registers of its lane, an index select that rotates with the read index and a slot select loaded at the job's start. Within each slot the 16 entries are combined by AND-OR under the index select, and the slots then under the slot select, so no binary address is decoded in the single-cycle path into the operand register. Rows are clock-gated: a row's clock runs only in the cycle in which a write port writes it. Slots are allocated at refill and freed after the job's last read, so a pair computes from one slot while the next job's slot fills.
 
 Lanes
 ~~~~~

@@ -90,7 +90,8 @@ module burdekin
   logic [2:0]                      rf_write_enable;
   logic [2:0][RF_ADDRESS_BITS-1:0] rf_write_address;
   logic [2:0][19:0]                rf_write_data;
-  logic [LANES-1:0][RF_ADDRESS_BITS-1:0] rf_read_address;
+  logic [LANES-1:0][15:0]                rf_index_select;
+  logic [LANES-1:0][LANES-1:0]           rf_slot_select;
   logic [LANES-1:0][19:0]                rf_read_data;
 
   // LANES
@@ -311,11 +312,12 @@ module burdekin
     .clk,
     .reset,
     .scan_en,
-    .write_enable  (rf_write_enable),
-    .write_address (rf_write_address),
-    .write_data    (rf_write_data),
-    .read_address  (rf_read_address),
-    .read_data     (rf_read_data)
+    .write_enable      (rf_write_enable),
+    .write_address     (rf_write_address),
+    .write_data        (rf_write_data),
+    .read_index_select (rf_index_select),
+    .read_slot_select  (rf_slot_select),
+    .read_data         (rf_read_data)
   );
 
   // MAC LANES
@@ -325,39 +327,41 @@ module burdekin
     ) u_mac_lane (
       .clk,
       .reset,
-      .start        (lane_start[lane]),
-      .base         (lane_base[lane]),
-      .high         (lane_high[lane]),
-      .previous     (lane_previous[lane]),
-      .job          (lane_job[lane]),
-      .read_address (rf_read_address[lane]),
-      .read_data    (rf_read_data[lane]),
-      .tap_index    (tap_index[lane]),
-      .tap_high     (tap_high[lane]),
-      .tap_previous (tap_previous[lane]),
-      .tap_value    (tap_value[lane]),
-      .last_read    (lane_last_read[lane]),
-      .busy         (lane_busy[lane]),
-      .result_valid (lane_result_valid[lane]),
-      .result       (lane_result[lane]),
-      .result_job   (lane_result_job[lane]),
-      .result_high  (lane_result_high[lane])
+      .start             (lane_start[lane]),
+      .base              (lane_base[lane]),
+      .high              (lane_high[lane]),
+      .previous          (lane_previous[lane]),
+      .job               (lane_job[lane]),
+      .read_index_select (rf_index_select[lane]),
+      .read_slot_select  (rf_slot_select[lane]),
+      .read_data         (rf_read_data[lane]),
+      .tap_index         (tap_index[lane]),
+      .tap_high          (tap_high[lane]),
+      .tap_previous      (tap_previous[lane]),
+      .tap_value         (tap_value[lane]),
+      .last_read         (lane_last_read[lane]),
+      .busy              (lane_busy[lane]),
+      .result_valid      (lane_result_valid[lane]),
+      .result            (lane_result[lane]),
+      .result_job        (lane_result_job[lane]),
+      .result_high       (lane_result_high[lane])
     );
   end
 
   // SLOT CHECK
   // Slots are handed back before their last read, so a refill must never write a slot that a lane still reads.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_slot_check
-    logic overwrite;
+    logic [2:0] port_hit;
+    logic       overwrite;
 
-    always_comb begin
-      overwrite = 1'b0;
-      for (int port = 0; port < 3; port++) begin
-        if (rf_write_enable[port] && rf_write_address[port][RF_ADDRESS_BITS-1:4] == rf_read_address[lane][RF_ADDRESS_BITS-1:4]) begin
-          overwrite = 1'b1;
-        end
-      end
+    for (genvar port = 0; port < 3; port++) begin : gen_port
+      logic [RF_ADDRESS_BITS-5:0] write_slot;
+
+      assign write_slot = rf_write_address[port][RF_ADDRESS_BITS-1:4];
+      assign port_hit[port] = rf_write_enable[port] && rf_slot_select[lane][write_slot];
     end
+
+    assign overwrite = |port_hit;
 
     always_ff @(posedge clk) begin
       if (!reset && lane_busy[lane]) begin

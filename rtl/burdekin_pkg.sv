@@ -14,9 +14,10 @@ package burdekin_pkg;
   localparam int RELEASE_LIMIT = 65535;             // saturation of N
 
   // DEFAULT LOW-PASS TAPS
-  localparam logic signed [15:0] DEFAULT_TAPS [TAPS] = '{
-    16'sd1261, 16'sd7249, 16'sd15655, 16'sd13563, -16'sd367, -16'sd6581, 16'sd11, 16'sd2983,
-    -16'sd402, -16'sd1022, 16'sd324, 16'sd203, -16'sd113, -16'sd9, 16'sd16, -16'sd3
+  // A flat vector with h[0] in the low bits, because Icarus takes no array parameters.
+  localparam logic [16*TAPS-1:0] DEFAULT_TAPS = {
+    -16'sd3, 16'sd16, -16'sd9, -16'sd113, 16'sd203, 16'sd324, -16'sd1022, -16'sd402,
+    16'sd2983, 16'sd11, -16'sd6581, -16'sd367, 16'sd13563, 16'sd15655, 16'sd7249, 16'sd1261
   };
 
   // NODES KEPT PER LEVEL

@@ -35,9 +35,9 @@ module coefficient_store
   end
 
   // LOW-PASS TAP SETS
-  logic signed [15:0] taps_pending [TAPS];
-  logic signed [15:0] taps_current [TAPS];
-  logic signed [15:0] taps_previous [TAPS];
+  logic [TAPS-1:0][15:0] taps_pending;
+  logic [TAPS-1:0][15:0] taps_current;
+  logic [TAPS-1:0][15:0] taps_previous;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -60,16 +60,15 @@ module coefficient_store
   // TAP READ
   // The high-pass tap g[k] = (-1)^k h[15-k] reads h at ~k and negates odd k.
   // The flip of -32768 is +32768, hence 17 bits.
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      logic [3:0]         address;
-      logic signed [15:0] stored;
-      logic signed [16:0] extended;
-      address = tap_high[lane] ? ~tap_index[lane] : tap_index[lane];
-      stored = tap_previous[lane] ? taps_previous[address] : taps_current[address];
-      extended = 17'(stored);
-      tap_value[lane] = tap_high[lane] && tap_index[lane][0] ? -extended : extended;
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_tap_read
+    logic [3:0]         address;
+    logic signed [15:0] stored;
+    logic signed [16:0] extended;
+
+    assign address = tap_high[lane] ? ~tap_index[lane] : tap_index[lane];
+    assign stored = tap_previous[lane] ? taps_previous[address] : taps_current[address];
+    assign extended = 17'(stored);
+    assign tap_value[lane] = tap_high[lane] && tap_index[lane][0] ? -extended : extended;
   end
 
 endmodule

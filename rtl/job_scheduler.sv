@@ -277,10 +277,17 @@ module job_scheduler
     // Parent still being computed: each job is compared with the head of the level above its own.
     release_blocked = '0;
     for (int job = 0; job < JOBS; job++) begin
+      logic [2:0] upper_level;
+      logic [4:0] upper_grandparent;
+      logic [4:0] parent;
+
+      upper_level = job_level[job] + 3'd1;
+      upper_grandparent = 5'(release_parent[upper_level] >> 1);
+      parent = 5'(job_parent[job]);
       if (job_valid[job] && job_level[job] != 3'(LEVELS)
-          && head_channel[job_level[job] + 3'd1] == job_channel[job]
-          && release_parent[job_level[job] + 3'd1][5:1] == job_parent[job][4:0]) begin
-        release_blocked[job_level[job] + 3'd1] = 1'b1;
+          && head_channel[upper_level] == job_channel[job]
+          && upper_grandparent == parent) begin
+        release_blocked[upper_level] = 1'b1;
       end
     end
 

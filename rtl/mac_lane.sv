@@ -12,7 +12,8 @@ module mac_lane #(
   input  logic                       previous,
   input  logic [2:0]                 job,
 
-  output logic [RF_ADDRESS_BITS-1:0] read_address,
+  output logic [15:0]                read_index_select,
+  output logic [LANES-1:0]           read_slot_select,
   input  logic [19:0]                read_data,
 
   output logic [3:0]                 tap_index,
@@ -33,15 +34,15 @@ module mac_lane #(
   localparam logic signed [24:0] SAMPLE_MIN = -25'sd524288;
 
   // READ SEQUENCE
-  logic                       reading;
-  logic [3:0]                 index;
-  logic [RF_ADDRESS_BITS-5:0] slot;
-  logic [2:0]                 job_number;
+  logic             reading;
+  logic [3:0]       index;
+  logic [15:0]      index_select;       // one-hot copy of index
+  logic [LANES-1:0] slot_select;        // one-hot
+  logic [2:0]       job_number;
 
   // busy covers the 16 reads, and the next start may come with last_read
   assign last_read = reading && index == 4'd15;
   assign busy = reading;
-  assign read_address = {slot, index};
   assign tap_index = index;
 
   always_ff @(posedge clk) begin
@@ -57,7 +58,6 @@ module mac_lane #(
   always_ff @(posedge clk) begin
     if (start) begin
       index <= 4'd0;
-      slot <= base[RF_ADDRESS_BITS-1:4];
       tap_high <= high;
       tap_previous <= previous;
       job_number <= job;
@@ -65,6 +65,21 @@ module mac_lane #(
       index <= index + 4'd1;
     end
   end
+
+  // PRE-DECODED READ SELECT
+  // The register file reads with one-hot selects from these registers, to keep a binary
+  // address decode out of its single-cycle read path.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      index_select <= 16'd1;
+      slot_select <= LANES'(1) << base[RF_ADDRESS_BITS-1:4];
+    end else if (reading) begin
+      index_select <= {index_select[14:0], index_select[15]};
+    end
+  end
+
+  assign read_index_select = index_select;
+  assign read_slot_select = slot_select;
 
   // job tag, held from the last read until the next job's last read
   always_ff @(posedge clk) begin
@@ -160,10 +175,17 @@ module mac_lane #(
     end
   end
 
-  // START CHECK
+  // CHECKS
   always @(posedge clk) begin
     if (!reset && start) begin
       assert (base[3:0] == 4'd0 && (!reading || last_read));
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!reset && reading) begin
+      index_select_one_hot: assert (index_select == 16'd1 << index);
+      slot_select_one_hot: assert ($onehot(slot_select));
     end
   end
 

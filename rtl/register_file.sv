@@ -12,7 +12,8 @@ module register_file #(
   input  logic [2:0][RF_ADDRESS_BITS-1:0]      write_address,
   input  logic [2:0][19:0]                     write_data,
 
-  input  logic [LANES-1:0][RF_ADDRESS_BITS-1:0] read_address,
+  input  logic [LANES-1:0][15:0]                read_index_select,
+  input  logic [LANES-1:0][LANES-1:0]           read_slot_select,
   output logic [LANES-1:0][19:0]                read_data
 );
 
@@ -45,8 +46,32 @@ module register_file #(
   end
 
   // READ PORTS
+  // Each lane selects with one-hot registers: an AND-OR over the 16 entries of
+  // every slot by its index select, then an AND-OR over the slots.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_read
-    assign read_data[lane] = entries[read_address[lane]];
+    logic [15:0]            index_select;
+    logic [LANES-1:0]       slot_select;
+    logic [LANES-1:0][19:0] slot_data;
+    logic [19:0]            data;
+
+    assign index_select = read_index_select[lane];
+    assign slot_select = read_slot_select[lane];
+
+    always_comb begin
+      for (int slot = 0; slot < LANES; slot++) begin
+        slot_data[slot] = '0;
+        for (int index = 0; index < 16; index++) begin
+          slot_data[slot] = slot_data[slot] | (entries[16 * slot + index] & {20{index_select[index]}});
+        end
+      end
+
+      data = '0;
+      for (int slot = 0; slot < LANES; slot++) begin
+        data = data | (slot_data[slot] & {20{slot_select[slot]}});
+      end
+    end
+
+    assign read_data[lane] = data;
   end
 
   // PORT CHECK

@@ -86,12 +86,19 @@ module result_output (
 
   always_ff @(posedge clk) begin
     if (second_valid) begin
-      if (pop) begin
-        m_axis_tdata <= second_data;
-        head_rms <= second_rms;
-      end
+      if (pop) m_axis_tdata <= second_data;
     end else if (push && (!m_axis_tvalid || pop)) begin
       m_axis_tdata <= push_data;
+    end
+  end
+
+  // The record type is reset because m_axis_tuser must be known after reset, even with tvalid low.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_rms <= 1'b0;
+    end else if (second_valid) begin
+      if (pop) head_rms <= second_rms;
+    end else if (push && (!m_axis_tvalid || pop)) begin
       head_rms <= push_rms;
     end
   end

@@ -75,6 +75,7 @@ module result_writeback
   logic [2:0] channel;
   logic [2:0] level;
   logic [5:0] parent;
+  logic [7:0] window;
   logic [6:0] child;
   logic       child_kept;
   logic [9:0] node_offset;
@@ -84,6 +85,7 @@ module result_writeback
     channel = job_channel[result_job];
     level = job_level[result_job];
     parent = job_parent[result_job];
+    window = job_window[result_job];
 
     // The high-pass branch mirrors the spectrum, so an odd parent swaps its children.
     child = {parent, result_high ^ parent[0]};
@@ -119,9 +121,9 @@ module result_writeback
       child_address <= address;
       child_position <= slot_position(job_child_slot[result_job]);
       sum_band <= child;
-      sum_parity <= job_window[result_job][0];
+      sum_parity <= window[0];
       sum_first <= job_first[result_job];
-      band0_window <= job_window[result_job];
+      band0_window <= window;
       retire_job <= result_job;
     end
   end

@@ -112,7 +112,10 @@ module rms_engine
           if (read_grant) state <= LOAD;
         end
         LOAD: begin
-          if (read_data_valid) state <= saturate ? ROOT : DIVIDE;
+          if (read_data_valid) begin
+            if (saturate) state <= ROOT;
+            else state <= DIVIDE;
+          end
         end
         DIVIDE: begin
           if (step == '0) state <= ROOT;

@@ -129,7 +129,8 @@ module sample_input
           else parse_state <= FRAME;
         end
         FRAME: begin
-          parse_state <= head_last ? START : DROP;
+          if (head_last) parse_state <= START;
+          else parse_state <= DROP;
         end
         default: begin
           if (head_last) parse_state <= START;

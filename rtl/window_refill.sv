@@ -71,9 +71,18 @@ module window_refill #(
     end
   end
 
+  // The bank select and its copies are reset because they pick the capture flag behind
+  // refill_done, which must be known from the first cycle after reset.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      bank <= '0;
+    end else if (refill_valid && refill_ready) begin
+      bank <= refill_channel[2:1];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (refill_valid && refill_ready) begin
-      bank <= refill_channel[2:1];
       read_address <= refill_address;
       word <= 3'd0;
       newest <= refill_newest_slot;
@@ -113,7 +122,16 @@ module window_refill #(
   logic            last_a,      last_b;
 
   always_ff @(posedge clk) begin
-    bank_a <= bank;
+    if (reset) begin
+      bank_a <= '0;
+      bank_b <= '0;
+    end else begin
+      bank_a <= bank;
+      bank_b <= bank_a;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     slot_a <= slot;
     rotation_a <= rotation;
     in_window_a <= read_window_slots;
@@ -123,7 +141,6 @@ module window_refill #(
   end
 
   always_ff @(posedge clk) begin
-    bank_b <= bank_a;
     slot_b <= slot_a;
     rotation_b <= rotation_a;
     entry_b <= entry_a;
