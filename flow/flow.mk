@@ -24,7 +24,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/$(1) RUN_LOG_NAME_STEM=$(2)
 
 # STAGE KEYS
-SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk $(wildcard constraints/*)
+SYNTH_INPUTS := $(VERILOG_FILES) flow/config.mk constraints/burdekin_flow.sdc constraints/burdekin_ports.tcl
 FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/keepouts.tcl \
                     flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_pdn.tcl \
                     flow/parasitics.tcl flow/write_def.tcl
@@ -136,7 +136,7 @@ SIGNOFF_CONFIG ?= signoff/burdekin.toml
 signoff: $(FLOW_STAMPS)/gds.done $(FLOW_RESULTS)/1_synth.v
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
 
-.PHONY: flow synth floorplan gp place cts clock-report grt route gds signoff picture report flow-clean
+.PHONY: flow synth floorplan gp place cts clock-report grt route gds signoff picture report fit-wire-rc flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 gp: $(FLOW_STAMPS)/gp.done
@@ -145,6 +145,14 @@ cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done
 route: $(FLOW_STAMPS)/route.done
 gds: $(FLOW_STAMPS)/gds.done
+
+# WIRE RC FIT
+# Per-layer wire RC for flow/parasitics.tcl, from the routed layout and sign-off's nominal extraction.
+FIT_SPEF ?= build/signoff/full/parasitics/typ_1p20V_25C.spef
+fit-wire-rc: $(FLOW_STAMPS)/route.done
+	FIT_ODB=$(FLOW_RESULTS)/6_final.odb FIT_LENGTHS=$(FLOW_BUILD)/wire_lengths.txt \
+	  openroad -no_init -no_splash -exit scripts/wire_lengths.tcl > $(FLOW_BUILD)/wire_lengths.log
+	python3 scripts/fit_wire_rc.py --spef $(FIT_SPEF) --lengths $(FLOW_BUILD)/wire_lengths.txt
 
 # PLACED REPORT
 report: place
