@@ -136,7 +136,7 @@ module job_scheduler
   // ISSUE STAGE
   logic        issue_valid;
   logic [2:0]  issue_channel;
-  logic [2:0]  issue_level;
+  (* fsm_encoding = "none" *) logic [2:0] issue_level;  // kept binary, so that registers match the RTL by name
   logic [5:0]  issue_parent;
   logic [4:0]  issue_newest_slot;
   logic [11:0] issue_frame;
@@ -562,24 +562,26 @@ module job_scheduler
     always_ff @(posedge clk) begin
       if (start_fire && engine_select[pair]) begin
         lane_base[LOW] <= RF_ADDRESS_BITS'({head_slot, 4'd0});
-        lane_high[LOW] <= 1'b0;
         lane_previous[LOW] <= head_previous;
         lane_job[LOW] <= head_job;
       end
       if (lane_start[LOW]) begin
         lane_base[HIGH] <= lane_base[LOW];
-        lane_high[HIGH] <= 1'b1;
         lane_previous[HIGH] <= lane_previous[LOW];
         lane_job[HIGH] <= lane_job[LOW];
       end
     end
 
+    assign lane_high[LOW] = 1'b0;
+    assign lane_high[HIGH] = 1'b1;
     assign last_read[pair] = lane_last_read[HIGH];
   end
 
   // The solo lane computes the kept child only.
   if (SOLO_LANE) begin : gen_solo
     localparam int SOLO = LANES - 1;
+
+    logic solo_high;
 
     always_ff @(posedge clk) begin
       if (reset) lane_start[SOLO] <= 1'b0;
@@ -589,12 +591,13 @@ module job_scheduler
     always_ff @(posedge clk) begin
       if (start_fire && engine_select[SOLO_ENGINE]) begin
         lane_base[SOLO] <= RF_ADDRESS_BITS'({head_slot, 4'd0});
-        lane_high[SOLO] <= job_parent[head_job][0];
+        solo_high <= job_parent[head_job][0];
         lane_previous[SOLO] <= head_previous;
         lane_job[SOLO] <= head_job;
       end
     end
 
+    assign lane_high[SOLO] = solo_high;
     assign last_read[SOLO_ENGINE] = lane_last_read[SOLO];
   end
 
