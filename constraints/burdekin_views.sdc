@@ -6,5 +6,6 @@ set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # MODE
-# The views describe functional mode, with scan_en held low.
+# Functional mode, with scan_en held low. views/write_liberty.tcl lifts the case analysis before it writes a
+# timing model, so that scan_en gets its setup and hold arcs as well.
 set_case_analysis 0 [get_ports scan_en]

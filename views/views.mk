@@ -1,28 +1,48 @@
-# Hand-off views from the final database: make views
-VIEW_DIR := build/views
+# HAND-OFF VIEWS
+FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/burdekin/base
+THREADS ?= 8
+PYTHON_EXE ?= python3
+VIEW_DIR ?= build/views
 VIEW_ODB ?= $(FLOW_RESULTS)/6_final.odb
 VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
-OPENROAD_VIEW := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_VIEW = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-.PHONY: views
-views: $(VIEW_DIR)/burdekin.spef $(VIEW_DIR)/burdekin.lef $(VIEW_DIR)/burdekin.v $(VIEW_DIR)/burdekin_slow_1p08V_125C.lib $(VIEW_DIR)/burdekin_typ_1p20V_25C.lib \
-       $(VIEW_DIR)/burdekin_fast_1p32V_m40C.lib $(VIEW_DIR)/burdekin.gds $(VIEW_DIR)/burdekin_func.sdc $(VIEW_DIR)/burdekin_shift.sdc
+VIEW_SPEFS := $(VIEW_DIR)/burdekin_slow.spef $(VIEW_DIR)/burdekin_typ.spef $(VIEW_DIR)/burdekin_fast.spef
+VIEW_LIBS := $(VIEW_DIR)/burdekin_slow_1p08V_125C.lib $(VIEW_DIR)/burdekin_typ_1p20V_25C.lib \
+             $(VIEW_DIR)/burdekin_fast_1p32V_m40C.lib
+VIEW_SDCS := $(VIEW_DIR)/burdekin_func.sdc $(VIEW_DIR)/burdekin_shift.sdc
+VIEW_FILES := $(VIEW_DIR)/burdekin.gds $(VIEW_DIR)/burdekin.lef $(VIEW_DIR)/burdekin.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 
-$(VIEW_DIR)/burdekin.spef: $(VIEW_ODB) views/extract.tcl
-	mkdir -p $(VIEW_DIR)
-	VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) $(OPENROAD_VIEW) views/extract.tcl
+.PHONY: views check-views
+views: $(VIEW_FILES)
+	$(PYTHON_EXE) views/check_views.py $(VIEW_DIR)
 
-$(VIEW_DIR)/burdekin_%.lib: $(VIEW_DIR)/burdekin.spef views/write_views.tcl constraints/burdekin_views.sdc
-	VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(VIEW_DIR)/burdekin.spef \
-	  VIEW_CORNER=$(firstword $(subst _, ,$*)) $(OPENROAD_VIEW) views/write_views.tcl
+check-views:
+	$(PYTHON_EXE) views/check_views.py $(VIEW_DIR)
 
-# The typical run also writes the abstract and the netlist.
-$(VIEW_DIR)/burdekin.lef $(VIEW_DIR)/burdekin.v: $(VIEW_DIR)/burdekin_typ_1p20V_25C.lib
+# PARASITICS
+$(VIEW_SPEFS) &: $(VIEW_ODB) views/extract.tcl
+	mkdir -p $(VIEW_DIR)/logs
+	VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) $(OPENROAD_VIEW) -log $(VIEW_DIR)/logs/extract.log views/extract.tcl
 
+# TIMING MODELS
+# One openroad session a corner: the stem's first word (slow, typ or fast) picks the libraries and the SPEF.
+$(VIEW_DIR)/burdekin_%.lib: $(VIEW_SPEFS) views/write_liberty.tcl constraints/burdekin_views.sdc
+	VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) \
+	  $(OPENROAD_VIEW) -log $(VIEW_DIR)/logs/liberty_$*.log views/write_liberty.tcl
+
+# ABSTRACT AND NETLIST
+$(VIEW_DIR)/burdekin.lef $(VIEW_DIR)/burdekin.v &: $(VIEW_ODB) views/write_abstract.tcl
+	mkdir -p $(VIEW_DIR)/logs
+	VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) $(OPENROAD_VIEW) -log $(VIEW_DIR)/logs/abstract.log views/write_abstract.tcl
+
+# LAYOUT
 $(VIEW_DIR)/burdekin.gds: $(VIEW_GDS)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/burdekin_%.sdc: $(VIEW_ODB) views/write_sdc.tcl constraints/burdekin_%.sdc constraints/burdekin_ports.tcl
-	mkdir -p $(VIEW_DIR)
-	VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$* $(OPENROAD_VIEW) views/write_sdc.tcl
+# MODE SDC
+$(VIEW_DIR)/burdekin_%.sdc: $(VIEW_DIR)/burdekin_typ.spef views/write_sdc.tcl constraints/burdekin_%.sdc \
+                            constraints/burdekin_ports.tcl
+	VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$* \
+	  $(OPENROAD_VIEW) -log $(VIEW_DIR)/logs/sdc_$*.log views/write_sdc.tcl
