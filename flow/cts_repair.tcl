@@ -42,10 +42,70 @@ while {[llength $nets]} {
   }
 }
 
+# NETS ACROSS A BANK
+# A clock net whose loads lie on both sides of a bank is routed around it, over 1 mm, and its far loads see a
+# slow edge (355 ps at the typical corner on one register). The loads beyond the bank get a buffer of their own.
+set dbu [$block getDbUnitsPerMicron]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [$inst getBBox]
+  }
+}
+set split 0
+foreach net [concat [dict keys $leaves] $trunk_nets] {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getBBox]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    continue
+  }
+  foreach bank $banks {
+    set bank_y [expr {([$bank yMin] + [$bank yMax]) / 2}]
+    set driver_north [expr {[$driver yCenter] > $bank_y}]
+    set far {}
+    set far_x 0
+    set far_y 0
+    foreach iterm $loads {
+      set box [$iterm getBBox]
+      set across [expr {$driver_north ? [$box yCenter] < [$bank yMin] : [$box yCenter] > [$bank yMax]}]
+      set beside [expr {[$box xCenter] > [$bank xMin] && [$box xCenter] < [$bank xMax]}]
+      if {$across && $beside} {
+        lappend far $iterm
+        incr far_x [$box xCenter]
+        incr far_y [$box yCenter]
+      }
+    }
+    if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+      continue
+    }
+    set x [expr {$far_x / [llength $far] / double($dbu)}]
+    set y [expr {$far_y / [llength $far] / double($dbu)}]
+    set name [$net getName]
+    set pins [lmap iterm $far {sta::find_pin [$iterm getName]}]
+    insert_buffer -net $name -load_pins $pins -buffer_cell sg13g2_buf_16 -buffer_name ${name}_across \
+      -net_name ${name}_across -location [list $x $y]
+    set across_net [[lindex $far 0] getNet]
+    $across_net setSigType CLOCK
+    if {[dict exists $leaves $net]} {
+      dict set leaves $net [expr {[dict get $leaves $net] - [llength $far] + 1}]
+      dict set leaves $across_net [llength $far]
+    }
+    incr split
+    break
+  }
+}
+puts "Clock: $split nets split at a bank"
+
 # DISPLACED BRANCH BUFFERS
 # Where a branch point falls inside a bank, the tree builder moves its buffer past the bank's far edge, up to
 # 800 um from its loads, which then see a slow edge. Such a net gets a buffer at the middle of its loads.
-set dbu [$block getDbUnitsPerMicron]
 set far [expr {250 * $dbu}]
 set moved 0
 foreach net [concat [dict keys $leaves] $trunk_nets] {

@@ -1,8 +1,11 @@
 # CLOCK TREE AT THE TYPICAL CORNER
 # Sign-off holds the clock pins of registers, clock gates and banks to 150 ps of slew at the typical
 # corner, and every net of the tree to Liberty's fanout limit of 8, so both are checked on the built tree.
+# One corner, under the name that flow/parasitics.tcl scales for.
+set ::env(CORNERS) typ
+define_corners typ
 foreach lib $::env(TYP_LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner typ $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(DB)
 set ::clock_tree_built 1

@@ -1,7 +1,10 @@
 # PLACED TIMING AND AREA
 # Slow corner, functional mode, wires estimated from the placement.
+# One corner, under the name that flow/parasitics.tcl scales for.
+set ::env(CORNERS) slow
+define_corners slow
 foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+  read_liberty -corner slow $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(DB)
 read_sdc $::env(SDC)
