@@ -64,11 +64,10 @@ The five-lane build is a variant of the design (designs/burdekin_lanes5.json, wh
 Surviving mutants
 -----------------
 
-The mutant check leaves three survivors in the full draw and one in the control draw, and no stimulus of the four-lane design reaches any of them. The numbers are those of the run on the RTL with the pre-decoded read select (the draw follows the netlist, so they changed from the first run's 11, 17 and 27):
+The mutant check catches 27 of 30 mutants and 20 of 20 control mutants. The three survivors are out of reach of any stimulus of the four-lane design. Their numbers are those of the run on the RTL with the pre-decoded read select. The draw follows the netlist, so they changed from the first run's 11, 17 and 27, and one intermediate draw of that RTL left a fourth survivor, the reset of the scheduler's child-slot register, which no output can show because the release that creates a job of that level loads the register first.
 
 - The node base of level 0 in the write-back's address (survivor 12). Jobs carry levels 1 to 7 only, so the write-back never looks up level 0.
 - Parent bit 36 of the in-flight table, which is entry 6, and the allocation of entry 7 (survivors 16 and 26). At four lanes a job holds one of four register-file slots from issue until its slot is handed back, and each pair hands back at most once every 15 cycles, so at most six jobs are in flight and entries 6 and 7 are never written. At five lanes up to eight are in flight. Hand-made copies of both mutants in a scratch five-lane build failed the workload, fast_input and single_channel runs, but the mutant check of the default design runs at four lanes.
-- The reset of the scheduler's child-slot register of each level (control survivor 109). With the reset stuck off, the register may load during reset, but it is only read for a job of its level, and the release that creates such a job loads it first. No output can differ, so no test can catch it.
 
 The window-number bit that survived in the first run is caught by the window_numbers run, which takes 64 windows with every channel off for the first 60 (a frame every 5.5 cycles).
 
