@@ -30,6 +30,11 @@ Clocking and reset
 - Port budgets are counted from the mean clock arrival at the block's registers: 3.9 ns for the sample stream, 4.4 ns for the result stream, 4.9 ns for `rst_n`, with 0.3 ns of setup and 50 ps of hold uncertainty.
 - `rst_n` is synchronous and active low, with a minimum length of one cycle. `s_axis_tready` is high again within 4 cycles after it ends. After a reset the block drops every beat up to and including the first with `s_axis_tlast`, so the hub loses at most one packet.
 
+Outline and views
+-----------------
+
+The die is 2722.1 x 1701.0 um (4.630 mm2) and the core 2685.6 x 1678.3 um (4.507 mm2), with the core's origin 18.24 um inside the die's on the west and 11.34 um on the south. `make views` writes the GDS, the LEF abstract, a Liberty model for the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, the netlist, a SPEF for each corner and the SDC of each mode from the final database. Each Liberty model is written with its own corner alone loaded and from constraints without a driving cell on the clock, so its arcs are the block's own. The SRAM's fast library is characterised at -55 C, the only fast corner the kit ships for it. views/README.md lists the files and what the check that follows them holds.
+
 Latency and throughput
 ----------------------
 

@@ -122,19 +122,20 @@ $(FLOW_STAMPS)/gds.done: $(FLOW_STAMPS)/route.done
 	$(PYTHON_EXE) flow/check_gds.py --gds $(FLOW_RESULTS)/6_final.gds --def $(FLOW_RESULTS)/6_final.def --top burdekin
 	touch $@
 
-# The synthesized netlist, under the name that sign-off reads.
-$(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.done
-	cp $(FLOW_RESULTS)/1_2_yosys.v $@
-
 # ROUTED PICTURE
-picture: $(FLOW_STAMPS)/route.done
-	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def=$(FLOW_RESULTS)/6_final.def -rd png=$(FLOW_BUILD)/routed.png
+picture: eco
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def=$(ECO_RESULTS)/6_final.def -rd png=$(FLOW_BUILD)/routed.png
 
 # SIGN-OFF
+# The whole sign-off of the final database after the ECO, then the project's own checks (scripts/checks.mk).
+# Both always run, and the target fails if either does.
 SIGNOFF_CONFIG ?= signoff/burdekin.toml
 
-signoff: $(FLOW_STAMPS)/gds.done $(FLOW_RESULTS)/1_synth.v
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS)
+signoff: eco
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory -f Makefile own-checks THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 .PHONY: flow synth floorplan gp place cts clock-report grt route gds signoff picture report fit-wire-rc flow-clean
 synth: $(FLOW_STAMPS)/synth.done
@@ -149,8 +150,8 @@ gds: $(FLOW_STAMPS)/gds.done
 # WIRE RC FIT
 # Per-layer wire RC for flow/parasitics.tcl, from the routed layout and sign-off's nominal extraction.
 FIT_SPEF ?= build/signoff/full/parasitics/typ_1p20V_25C.spef
-fit-wire-rc: $(FLOW_STAMPS)/route.done
-	FIT_ODB=$(FLOW_RESULTS)/6_final.odb FIT_LENGTHS=$(FLOW_BUILD)/wire_lengths.txt \
+fit-wire-rc: eco
+	FIT_ODB=$(ECO_RESULTS)/6_final.odb FIT_LENGTHS=$(FLOW_BUILD)/wire_lengths.txt \
 	  openroad -no_init -no_splash -exit scripts/wire_lengths.tcl > $(FLOW_BUILD)/wire_lengths.log
 	python3 scripts/fit_wire_rc.py --spef $(FIT_SPEF) --lengths $(FLOW_BUILD)/wire_lengths.txt
 
@@ -161,3 +162,6 @@ report: place
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_STAMPS)
+
+# ECO ON THE ROUTED DATABASE
+include flow/eco.mk

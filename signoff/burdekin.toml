@@ -7,9 +7,9 @@ patience = 4
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/burdekin/base/1_synth.v"
-odb = "build/flow/results/ihp-sg13g2/burdekin/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/burdekin/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/burdekin/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/burdekin/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

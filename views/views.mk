@@ -1,10 +1,11 @@
 # HAND-OFF VIEWS
-FLOW_RESULTS ?= build/flow/results/ihp-sg13g2/burdekin/base
+# The final database is the ECO's (flow/eco.mk).
+VIEW_RESULTS ?= build/flow/results/ihp-sg13g2/burdekin/eco
 THREADS ?= 8
 PYTHON_EXE ?= python3
 VIEW_DIR ?= build/views
-VIEW_ODB ?= $(FLOW_RESULTS)/6_final.odb
-VIEW_GDS ?= $(FLOW_RESULTS)/6_final.gds
+VIEW_ODB ?= $(VIEW_RESULTS)/6_final.odb
+VIEW_GDS ?= $(VIEW_RESULTS)/6_final.gds
 OPENROAD_VIEW = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 VIEW_SPEFS := $(VIEW_DIR)/burdekin_slow.spef $(VIEW_DIR)/burdekin_typ.spef $(VIEW_DIR)/burdekin_fast.spef

@@ -1,0 +1,236 @@
+# DATABASE
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_ODB)
+set block [ord::get_db_block]
+
+# SIGN-OFF PARASITICS
+# Sign-off extracts from its own export of the database, in which the slashes that the tree builder escapes in
+# names are plain. The same names are taken here, or the SPEF misses the nets of the register file's row clocks.
+foreach object [concat [$block getInsts] [$block getNets]] {
+  if {[regsub -all {\\/} [$object getName] / plain]} {
+    $object rename $plain
+  }
+}
+foreach corner $::env(CORNERS) {
+  set spef $::env(ECO_SPEF_[string toupper $corner])
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+}
+sta::set_path_divider /
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source [file join [file dirname [info script]] report_corners.tcl]
+report_corners eco_start
+
+# Output pins that carry more than the given share of their capacitance limit.
+proc loaded_pins {share} {
+  with_output_to_variable report {
+    report_check_types -max_capacitance -max_count 1000 -digits 4
+  }
+  set pins {}
+  foreach {line pin limit load} [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(\w+\)$} $report] {
+    if {$load > $share * $limit} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+set start_loaded [loaded_pins 0.9]
+
+# STARTING POINT
+remove_fillers
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+set start_cells {}
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set start_nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set start_nets [$net getName] [net_pins $net]
+  }
+}
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# CLOCK PIN SLEW
+# Sign-off holds clock pins to 150 ps at the typical corner, which is not loaded here. A pin within 150 ps at the
+# slow corner is within it at the typical one too, so each pin over it gets a buffer of its own beside it. Such a pin
+# hangs far out on a net of the tree that routing stretched.
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= 0.150} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+  set box [$iterm getBBox]
+  set name eco_clock_$clock_buffers
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name $name \
+    -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+  [$iterm getNet] setSigType CLOCK
+  puts [format "ECO: %s at %.0f ps, buffered off %s" [get_full_name $pin] [expr {$slew * 1000}] [get_full_name $net]]
+  incr clock_buffers
+}
+
+# REPAIRS
+# The nets that repair_design builds are estimated from placement, and every other net keeps its sign-off
+# parasitics. Estimates fall short of extraction on long rebuilt nets, so the slew and capacitance limits are
+# held with 20% in hand. repair_timing takes the routed source by itself.
+# The last round only sizes cells. A resized cell keeps its nets' routes, so sign-off's parasitics stay good,
+# while the nets of a new buffer are known only by estimate, which came out up to 0.8 ns short on the
+# coefficient store's select trees once routed.
+set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
+set setup_moves [expr {$sizing_only ? {-skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap} : {}}]
+est::set_parasitics_src placement
+if {!$sizing_only} {
+  repair_design -slew_margin 20 -cap_margin 20 -verbose
+}
+
+# LOAD LIMITS
+# repair_design buffers a net by its placement estimate, so a net that routing stretched far past it keeps its
+# capacitance violation, and rerouting can push a net near its limit over it. A driver above 90% of its limit, at
+# sign-off or now, is sized up. Where there is no larger size, a driver over its limit gets a buffer beside it.
+# The sizing round reroutes the nets of every cell it resizes, and one such net grew by 12% to 302 fF, so there
+# the bar is 80%.
+set near [expr {$sizing_only ? 0.8 : 0.9}]
+set load_buffers 0
+set pins $start_loaded
+foreach round {1 2 3} {
+  set over [loaded_pins 1.0]
+  foreach name [lsort -unique [concat $pins [loaded_pins $near]]] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    set master [get_property $inst ref_name]
+    set larger ""
+    if {[regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+      foreach cell [lsort -unique [lmap lib_cell [get_lib_cells */${stem}_*] {get_property $lib_cell name}]] {
+        if {[regexp {_(\d+)$} $cell -> size] && $cell eq "${stem}_$size" && $size > $drive
+            && $cell ni $::env(DONT_USE_CELLS) && ($larger eq "" || $size < $larger_size)} {
+          set larger $cell
+          set larger_size $size
+        }
+      }
+    }
+    if {$larger ne ""} {
+      replace_cell $inst $larger
+      puts "ECO: $name near its load limit, $master sized to $larger"
+    } elseif {$name in $over} {
+      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+      set box [$iterm getBBox]
+      insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -buffer_name eco_load_$load_buffers \
+        -net_name eco_load_$load_buffers \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+      puts "ECO: $name over its load limit, buffered"
+      incr load_buffers
+    }
+  }
+  set pins {}
+}
+
+# TIMING
+# Nets that the ECO rebuilds extract about 12% above their estimates once routed, so setup is repaired with 0.3 ns
+# in hand, and hold repair keeps clear of that margin.
+repair_timing -setup -setup_margin 0.3 -repair_tns $::env(TNS_END_PERCENT) {*}$setup_moves -verbose
+repair_timing -hold -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+report_corners eco_repair
+
+# LEGALIZATION
+# Cells that the repairs left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells $name]
+      && [dict get $start_cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_cells $name]} {
+    incr added
+  } elseif {[lindex [dict get $start_cells $name] 0] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts]]}]
+puts "ECO: $added cells added, $changed resized, $removed removed"
+
+# REROUTED NETS
+# A net whose pins changed, moved or changed master loses its wire and is routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net])} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+puts "ECO: $rerouted nets to route"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# DETAILED ROUTE
+set_thread_count $::env(NUM_CORES)
+set arguments [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$arguments
+
+# Rerouted long nets can break the antenna rules again, so repair and routing are repeated before the fill.
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$arguments
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "ECO: nets are left unrouted"
+}
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
