@@ -27,9 +27,11 @@ check-outline: check-floorplan
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_FINAL_RESULTS)/6_final.gds
 
-# ORFS extracts 6_final.spef from the routed layout in its final report.
+# Sign-off's nominal extraction of the final database, from the whole run that make signoff makes first. The
+# flow's own 6_final.spef of the ECO variant misses the nets that the ECO renamed to sign-off's names.
+CLOCK_SKEW_SPEF ?= build/signoff/full/parasitics/typ_1p20V_25C.spef
 check-clock-skew:
-	python3 scripts/clock_skew.py --odb $(CHECK_FINAL_RESULTS)/6_final.odb --parasitics $(CHECK_FINAL_RESULTS)/6_final.spef \
+	python3 scripts/clock_skew.py --odb $(CHECK_FINAL_RESULTS)/6_final.odb --parasitics $(CLOCK_SKEW_SPEF) \
 	  --work $(CHECKS_BUILD)/clock_skew --threads $(CHECK_THREADS)
 
 checks-placed: check-scan-shift check-xprop check-outline

@@ -16,7 +16,10 @@ if {$::env(PARASITICS) eq "placement"} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
 } else {
+  # Sign-off writes its SPEF with '|' as the divider, and the database's names hold plain slashes.
+  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(PARASITICS)] 1]
   read_spef $::env(PARASITICS)
+  sta::set_path_divider /
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   foreach line [split [sta::redirect_string_end] "\n"] {
@@ -51,6 +54,10 @@ while {[llength $queue]} {
     set master [get_property $cell ref_name]
     set library_cell [get_lib_cells -of_objects $cell]
     set inverter [get_property $library_cell is_inverter]
+    if {$master eq "sg13g2_antennanp"} {
+      # An antenna diode from routing repair loads the net but clocks nothing.
+      continue
+    }
     if {[get_property $library_cell is_buffer] || $inverter || [regexp {^sg13g2_s?lgcp_} $master]} {
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         lappend tree_pins $output
