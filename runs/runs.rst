@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made at LANES = 4 on the full design, with 8 threads. Timing is the slow corner (1.08 V, 125 C) in functional mode with 5% OCV and 0.3 ns setup uncertainty, with wires estimated from the placement and ideal clocks. Area is the flow's design area less the six banks (1.584 mm2). From the clock tree on, timing comes from the flow's own reports; the detailed-route row uses extracted parasitics. The placement rows before the clock tree had the history banks 100 um apart; the later rows 200 um apart.
+Every run below was made at LANES = 4 on the full design, with 8 threads. Timing is the slow corner (1.08 V, 125 C) in functional mode with 5% OCV and 0.3 ns setup uncertainty, with wires estimated from the placement and ideal clocks. Area is the flow's design area less the six banks (1.584 mm2). From the clock tree on, timing comes from the flow's own reports, and rows marked sign-off come from `signoff run` on extracted parasitics at the slow corner with maximum RC. The second-pass rows use the wire RC fitted to extraction (closure.rst) and the RTL with the pre-decoded register-file read. The placement rows before the clock tree had the history banks 100 um apart; the later rows 200 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +78,57 @@ Every run below was made at LANES = 4 on the full design, with 8 threads. Timing
      - 0 (router); DRC not finished
      - 0.921
      - signoff.rst
+   * - second pass, placement (fitted wire RC, pre-decoded read)
+     - detailed placement
+     - no violation (flow's repair)
+     - 0.00
+     - not read
+     - not run
+     - not run
+     - 0.857
+     - closure.rst
+   * - second pass, clock tree
+     - clock tree, repaired
+     - -0.010
+     - -0.01
+     - +0.214 slow, +0.071 fast
+     - not run
+     - not run
+     - 0.938
+     - closure.rst
+   * - second pass, global route
+     - global route
+     - +0.009
+     - 0.00
+     - +0.166 slow, +0.082 fast
+     - 0
+     - not run
+     - 0.954
+     - closure.rst
+   * - second pass, detailed route, sign-off timing
+     - detailed route, fill, GDS
+     - -0.121 (sign-off)
+     - -0.12
+     - -0.046 fast
+     - 0
+     - 0 (router)
+     - 0.954
+     - closure.rst
+   * - ECO round 1, whole sign-off
+     - ECO, GDS
+     - -0.359 (sign-off)
+     - -1.16
+     - +0.079 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 0.957
+     - closure.rst
+   * - ECO rounds 1 and 2 (sizing only), whole sign-off
+     - ECO, GDS, sign-off
+     - +0.031 (sign-off)
+     - 0.00
+     - +0.079 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 0.957
+     - closure.rst

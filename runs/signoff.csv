@@ -1,8 +1,18 @@
 name,figure,value
-burdekin,cell_area_um2,920529
-burdekin,core_area_um2,4.46694e+06
-burdekin,die_area_um2,4.58936e+06
-burdekin,hold_slack_ns,-0.05575
+burdekin,bench_backpressure_cycles,0
+burdekin,bench_cycles_per_frame,200
+burdekin,bench_level7_response_frames,57
+burdekin,bench_stall_backpressure_cycles,82257
+burdekin,bench_sustained_frames,2049
+burdekin,cell_area_um2,957604
+burdekin,core_area_um2,4.5073e+06
+burdekin,die_area_um2,4.63026e+06
+burdekin,excepted_endpoints,0
+burdekin,exceptions,2
+burdekin,hold_slack_ns,0.078939
 burdekin,period_ns,9.76562
-burdekin,setup_slack_ns,-3.83044
-burdekin,wire_length_um,4.73282e+06
+burdekin,power_mw,61.6888
+burdekin,setup_slack_ns,0.031292
+burdekin,synth_cells,53150
+burdekin,timed_endpoints,24176
+burdekin,wire_length_um,5.07326e+06
