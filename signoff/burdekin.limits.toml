@@ -65,3 +65,9 @@ max = 0
 [[goal]]
 figure = "bench_sustained_frames"
 min = 1536
+
+# OUTLINE AT RTL FREEZE
+# 1.6:1 at 53% starting utilization: die 2722.08 x 1701.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 4631000
