@@ -3,7 +3,8 @@
 SIGNOFF_CONFIG := signoff/burdekin.toml
 THREADS ?= 8
 
-.PHONY: all model test-model bench bench-lanes5 mutants coverage place early check-floorplan check signoff clean
+.PHONY: all model test-model bench bench-lanes5 mutants coverage place early check-floorplan check signoff clean \
+        layout-picture pin-table
 
 all: check
 
@@ -12,7 +13,7 @@ model:
 	python3 model/make_cases.py
 
 test-model:
-	python3 -m pytest -q tests/test_model.py
+	python3 -m pytest -q tests/test_model.py tests/test_check_views.py
 
 # FUNCTION
 bench:
@@ -37,6 +38,13 @@ early: place
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+
+# DOCUMENT FIGURES
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(CHECK_FINAL_RESULTS)/6_final.def runs/layout_small.png
+
+pin-table:
+	openroad -no_init -no_splash -exit -threads 2 scripts/pin_table.tcl
 
 # CI ENTRY
 check: test-model bench bench-lanes5 mutants coverage early check-floorplan

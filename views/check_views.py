@@ -38,6 +38,37 @@ def size(path):
     return f"{path.stat().st_size / 1e6:.1f} MB" if path.stat().st_size > 1e6 else f"{path.stat().st_size / 1e3:.0f} kB"
 
 
+def gather(directions):
+    """{port: (direction, width)} from {pin: direction}, bits gathered into buses and scalars of width 0"""
+    grouped = {}
+    for name, direction in directions.items():
+        found = re.fullmatch(r"(\w+)\[(\d+)\]", name)
+        base, index = (found[1], int(found[2])) if found else (name, None)
+        grouped.setdefault(base, []).append((index, direction))
+    result = {}
+    for base, members in grouped.items():
+        indices = sorted(index for index, _ in members if index is not None)
+        if indices == [] and len(members) == 1:
+            width = 0
+        elif indices == list(range(len(members))):
+            width = len(members)
+        else:
+            width = f"bits {indices}"
+        result[base] = ("/".join(sorted({direction for _, direction in members})), width)
+    return result
+
+
+# EXPECTED FILES
+# Without one of these there is nothing to judge, so the check stops here.
+expected = (["burdekin.lef", "burdekin.gds", "burdekin.v", "logs/abstract.log"]
+            + [f"burdekin_{spef}.spef" for spef in ("typ", "slow", "fast")]
+            + [f"burdekin_{corner}.lib" for corner in CORNERS] + [f"logs/liberty_{corner}.log" for corner in CORNERS]
+            + [f"burdekin_{mode}.sdc" for mode in PERIODS])
+missing = [name for name in expected if not (folder / name).is_file()]
+if missing:
+    sys.exit(f"FAIL views: {', '.join(missing)} missing in {folder}")
+
+
 # EXPECTED PINS
 south = (bits("s_axis_tdata", 64) + bits("s_axis_tuser", 2) + ["s_axis_tlast", "s_axis_tvalid", "s_axis_tready", "clk", "rst_n",
          "m_axis_tready", "m_axis_tvalid", "m_axis_tlast"] + bits("m_axis_tuser", 2) + bits("m_axis_tdata", 64))
@@ -59,6 +90,15 @@ for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1$", lef, re.M | re.S)
     pins[name] = (direction, use, shapes)
 
 signals = {name: pin for name, pin in pins.items() if pin[1] == "SIGNAL"}
+interface = {"LEF": gather({name: pin[0].lower() for name, pin in signals.items()})}
+
+# The abstract's session prints the die of the database it read.
+die = re.search(r"^abstract: ([\d.]+) x ([\d.]+) um", (folder / "logs/abstract.log").read_text(), re.M)
+if not die:
+    fail("logs/abstract.log gives no die of the database")
+elif abs(width - float(die[1])) > 1e-3 or abs(height - float(die[2])) > 1e-3:
+    fail(f"LEF SIZE {width} BY {height} is not the database's die of {die[1]} x {die[2]} um")
+
 if set(signals) != set(south + west):
     fail(f"LEF signal pins differ from the pin order: extra {sorted(set(signals) - set(south + west))}, "
          f"missing {sorted(set(south + west) - set(signals))}")
@@ -117,13 +157,17 @@ else:
 netlist = (folder / "burdekin.v").read_text()
 header = re.search(r"^module burdekin\s*\((.*?)\);", netlist, re.M | re.S)
 ports = set()
+declared = {}
 for direction, wide, names in re.findall(r"^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*([^;]+);", netlist, re.M):
     for name in re.split(r"\s*,\s*", names.strip()):
         if wide:
             high, low = map(int, wide[1:-1].split(":"))
             ports.update(f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1))
+            declared[name] = (direction, high - low + 1 if low == 0 else f"[{high}:{low}]")
         else:
             ports.add(name)
+            declared[name] = (direction, 0)
+interface["netlist"] = declared
 macros = len(re.findall(rf"^\s*{SRAM}\s", netlist, re.M))
 cells = len(re.findall(r"^\s*sg13g2_\w+ ", netlist, re.M))
 if header is None or ports != set(signals):
@@ -147,6 +191,19 @@ for spef in ("typ", "slow", "fast"):
 for spef, scale in CAPACITANCE_SCALE.items():
     if spef in capacitance and "typ" in capacitance and abs(capacitance[spef] / capacitance["typ"] - scale) > 0.005:
         fail(f"burdekin_{spef}.spef has {capacitance[spef] / capacitance['typ']:.3f} times the typical capacitance, not {scale}")
+
+# ANNOTATION
+# Every driver must have its parasitics in the session that wrote the timing model, or the model's arcs
+# are timed with no wire load on those nets.
+for corner in CORNERS:
+    log = (folder / f"logs/liberty_{corner}.log").read_text()
+    counts = [re.search(rf"^Found (\d+) {kind}unannotated drivers\.$", log, re.M) for kind in ("", "partially ")]
+    unknown = len(re.findall(r"STA-16(?:48|50)\] (?!message limit)", log))
+    if None in counts:
+        fail(f"logs/liberty_{corner}.log has no report of parasitic annotation")
+    elif int(counts[0][1]) or int(counts[1][1]) or unknown:
+        fail(f"logs/liberty_{corner}.log: {counts[0][1]} unannotated and {counts[1][1]} partially unannotated drivers, "
+             f"{unknown} warnings of SPEF names not found")
 
 # TIMING MODELS
 clock_out = {}
@@ -176,6 +233,12 @@ for corner, (spef, volts, degrees) in CORNERS.items():
     for name, (direction, *_rest) in signals.items():
         if name not in arcs or arcs[name][0] != direction.lower():
             fail(f"{path.name} has no {direction.lower()} pin {name}")
+    modelled = gather({name: arc[0] for name, arc in arcs.items() if name not in ("VDD", "VSS")})
+    types = {name: int(bits) for name, bits in re.findall(r'type \("(\w+)"\) \{[^}]*?bit_width : (\d+);', text)}
+    for name, kind, direction in re.findall(r'^    bus\("(\w+)"\) \{\s*bus_type : (\w+);\s*direction : (\w+);', text, re.M):
+        if modelled.get(name) != (direction, types.get(kind)):
+            fail(f"{path.name}: bus {name} is declared {direction} of {types.get(kind)} bits, its pins are {modelled.get(name)}")
+    interface[path.name] = modelled
     clock = arcs.get("clk", ("", set(), set(), ""))
     if "clock : true;" not in clock[3] or clock[1] != {"min_clock_tree_path", "max_clock_tree_path"}:
         fail(f"{path.name}: clk is no clock pin with its insertion delay")
@@ -199,6 +262,13 @@ for corner, (spef, volts, degrees) in CORNERS.items():
     rows.append((path.name, size(path), f"{timed} of {len(signals)} pins with arcs to clk; clock-to-output "
                  f"{min(outputs.values()):.3f} to {max(outputs.values()):.3f} ns, median {statistics.median(outputs.values()):.3f}; "
                  f"insertion {latency.get(corner, 0):.3f} ns" if outputs else "no clock-to-output arc"))
+
+# PIN AGREEMENT
+for name in sorted(set().union(*interface.values())):
+    views = {view: found.get(name, ("absent", "-")) for view, found in interface.items()}
+    if len(set(views.values())) > 1:
+        fail(f"pin {name} differs between the views: " + ", ".join(f"{view} {direction} width {width}"
+                                                                    for view, (direction, width) in views.items()))
 
 slow, typical, fast = CORNERS
 for name in clock_out.get(typical, {}):

@@ -14,7 +14,7 @@ VIEW_LIBS := $(VIEW_DIR)/burdekin_slow_1p08V_125C.lib $(VIEW_DIR)/burdekin_typ_1
 VIEW_SDCS := $(VIEW_DIR)/burdekin_func.sdc $(VIEW_DIR)/burdekin_shift.sdc
 VIEW_FILES := $(VIEW_DIR)/burdekin.gds $(VIEW_DIR)/burdekin.lef $(VIEW_DIR)/burdekin.v $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS)
 
-.PHONY: views check-views
+.PHONY: views check-views compare-views
 views: $(VIEW_FILES)
 	$(PYTHON_EXE) views/check_views.py $(VIEW_DIR)
 
@@ -47,3 +47,16 @@ $(VIEW_DIR)/burdekin_%.sdc: $(VIEW_DIR)/burdekin_typ.spef views/write_sdc.tcl co
                             constraints/burdekin_ports.tcl
 	VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$* \
 	  $(OPENROAD_VIEW) -log $(VIEW_DIR)/logs/sdc_$*.log views/write_sdc.tcl
+
+# MODEL AGAINST BLOCK TIMING
+# Each corner is timed twice: with the func SDC as sign-off does, and with the views SDC the models were written from.
+VIEW_COMPARES := $(foreach corner,slow typ fast,$(foreach sdc,func views,$(VIEW_DIR)/compare/$(corner)_$(sdc).json))
+
+compare-views: $(VIEW_COMPARES) $(VIEW_LIBS) views/compare_liberty.py
+	$(PYTHON_EXE) views/compare_liberty.py $(VIEW_DIR)
+
+$(VIEW_DIR)/compare/%.json: $(VIEW_SPEFS) views/compare_liberty.tcl constraints/burdekin_func.sdc \
+                            constraints/burdekin_views.sdc constraints/burdekin_ports.tcl
+	mkdir -p $(VIEW_DIR)/compare
+	VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$(firstword $(subst _, ,$*)) COMPARE_SDC=$(lastword $(subst _, ,$*)) \
+	  $(OPENROAD_VIEW) -log $(VIEW_DIR)/logs/compare_$*.log views/compare_liberty.tcl

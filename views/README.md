@@ -43,10 +43,62 @@ The abstract carries no antenna values. The top must protect the nets that cross
 
 `check_views.py` fails the target unless all of these hold:
 
+- Every file of the table above is there, with the logs of the abstract and Liberty sessions. A missing one stops the check at once.
+- Each Liberty session reports no unannotated and no partially unannotated driver (`report_parasitic_annotation`), and its log has no SPEF name that was not found (STA-1648, STA-1650). A log without the report fails.
 - Each Liberty has its corner's library name, operating conditions and nominal values, the die as its area, a clock pin with insertion delay, and every port of the LEF with the arcs above.
+- The LEF, the netlist and every Liberty agree on each port's name, direction and bus width. Every Liberty bus has as many pins as its type has bits.
+- The LEF's SIZE is the die of the database, as the abstract session prints it.
 - The clock-to-output of every output and the insertion delay are slow > typical > fast.
 - The LEF's size, pin layers, edges and order are those of the integration notes (Pin order), the supply straps are 6 um wide at a pitch of 75.6 um, and the obstructions cover the die.
 - The GDS has one top cell, `burdekin`, inside the die, with the SRAM drawn.
-- The netlist has the LEF's ports and six SRAMs.
+- The netlist has six SRAMs.
 - The slow and fast SPEFs carry 1.12 and 0.88 times the typical capacitance.
 - Each mode SDC creates `clk` at its period, holds `scan_en`, budgets every port but `clk`, and reads no other file.
+
+The arc rule has no exception for scan ports. `scan_en` gets its arcs because the case analysis is lifted, and `scan_in` and `scan_out` are timed against `clk` like the stream ports. Their arcs are the block's own delays, which do not depend on the 40 ns shift period. Only `clk` and the seven constant outputs are left out.
+
+The check's own test is `tests/test_check_views.py`. It writes a small, consistent set of views into a temporary folder, shows that they pass, and then breaks one thing at a time and expects the matching failure. It needs pytest and the KLayout module, not OpenROAD, and takes a few seconds:
+
+    python3 -m pytest -q tests/test_check_views.py
+
+| Bad input | Expected failure |
+|---|---|
+| typical Liberty log with 1,002 unannotated and 64 partially unannotated drivers | unannotated drivers |
+| fast Liberty log without the annotation report | no report of parasitic annotation |
+| netlist with `s_axis_tdata` declared `[62:0]` | pin `s_axis_tdata` differs between the views |
+| LEF with `rst_n` as an output | pin `rst_n` differs between the views |
+| fast Liberty without `scan_in[7]` | bus `scan_in` declared with 8 bits, pin `scan_in` differs |
+| LEF SIZE 1697.8 um high | LEF SIZE is not the database's die |
+| slow Liberty with no arc on `rst_n` | `rst_n` has no setup and hold arcs from `clk` |
+| no typical SPEF | the check stops before parsing |
+
+The views of the current final database (`build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb`) fail the annotation check. Each of the three Liberty sessions reports 1,002 unannotated and 64 partially unannotated drivers. Their nets are register-file clock nets renamed by the ECO (`clknet_2_0_0_u_register_file/gen_row[0].row_clock`), whose names contain the hierarchy divider and are not found again when the SPEF is read back. The models are therefore timed without the wire load of those nets. Every other item of the check passes on these views.
+
+## Model against block timing
+
+`make compare-views` sets each Liberty model against OpenROAD's timing of the routed database at the same corner. Every corner gets two sessions of `compare_liberty.tcl`, with the corner's libraries and SPEF alone loaded. One reads the func SDC as sign-off does, and the other the views SDC the models were written from, with zero port budgets. The session writes the worst path from or to each stream port as JSON (`VIEW_DIR/compare/CORNER_SDC.json`), and `compare_liberty.py` turns these into the figures below, with a table for every port in `VIEW_DIR/compare/CORNER_SDC.tsv` and the summary in `VIEW_DIR/compare/summary.txt`.
+
+The quantities are taken at the pins and without clock uncertainty:
+
+- Setup at an input is the data delay from the pin to the register, plus the register's setup time, minus the capture clock latency from `clk`. Hold is the latency plus the hold time, minus the delay. Rising and falling data are taken separately, for `s_axis_tdata`, `s_axis_tuser`, `s_axis_tlast`, `s_axis_tvalid`, `m_axis_tready` and `rst_n`.
+- Clock-to-output is the latest and earliest arrival at `m_axis_*` and `s_axis_tready` after the edge at `clk`. The model's table is read at the func SDC's 10 fF plus the model's own pin capacitance, which holds the port net and which the top also adds to its load.
+- With the func SDC the input delay counts from the port's external arrival, so it holds the delay of the SDC's `sg13g2_buf_4` driving cell into the port net.
+
+The constant outputs have neither an arc nor a path. The script fails if a port has one without the other, or if a path report does not give back the SDC's uncertainty.
+
+The figures come from the views of the current final database, built with `make views VIEW_DIR=build/h_views/v1` and compared with `make compare-views VIEW_DIR=build/h_views/v1`. They share that database's missing clock parasitics on both sides. The largest difference of model minus STA is given per corner, in ns:
+
+| Corner | STA SDC | Setup | Hold | Clock-to-output, max | Clock-to-output, min |
+|---|---|---|---|---|---|
+| slow | func | -0.167 (`s_axis_tlast`) | -0.433 (`rst_n`) | -0.473 (`s_axis_tready`) | -0.070 (`m_axis_tdata[56]`) |
+| typical | func | -0.105 (`s_axis_tlast`) | -0.251 (`rst_n`) | -0.275 (`s_axis_tready`) | +0.028 (`s_axis_tready`) |
+| fast | func | -0.069 (`s_axis_tlast`) | -0.153 (`rst_n`) | -0.169 (`s_axis_tready`) | +0.035 (`s_axis_tready`) |
+| slow | views | -0.001 | +0.001 | +0.049 (`m_axis_tlast`) | +0.050 (`m_axis_tlast`) |
+| typical | views | -0.001 | +0.001 | +0.031 (`m_axis_tlast`) | +0.031 (`m_axis_tlast`) |
+| fast | views | +0.001 | -0.001 | +0.020 (`m_axis_tvalid`) | +0.021 (`m_axis_tlast`) |
+
+With the constraints they were written from, the models reproduce the block's setup and hold within 1 ps. Their clock-to-output is up to 50 ps late, because the port net is a lumped load on the output buffer in the model and a distributed one in the block.
+
+Against the func SDC the models are optimistic. At the slow corner the hold of `rst_n` is 433 ps short, and 386 ps of that is the capture clock's latency (3.272 ns against 2.886 ns). The func SDC's late derate of 1.05 and the slow edge that its `sg13g2_buf_4` driving cell gives `clk` both lengthen the latency, and the model carries neither. The setup of `s_axis_tlast` is 167 ps short, mostly from its data delay (0.413 ns against 0.149 ns), which holds the driving cell charging the port net's 138 fF. The clock-to-output of `s_axis_tready` is 473 ps short (5.040 ns against 4.524 ns with the views SDC). Its launch latency and its output buffer, which drives a 183 fF port net, are both derated and see the slower clock edge.
+
+The top must therefore add its own on-chip variation margin to the block's arcs. A hold margin of 0.45 ns at the slow corner, 0.26 ns at typical and 0.16 ns at fast covers the largest difference seen here.
