@@ -1,10 +1,17 @@
 Integration notes
 =================
 
-burdekin abuts the acquisition hub on its south edge and shares the hub's 102.4 MHz clock. These notes give what chip integration needs beyond the interface note: pin order, supplies, clocking, reset, latency and throughput.
+burdekin is a hard macro that abuts the acquisition hub on its south edge and shares the hub's 102.4 MHz clock. These notes give what chip integration needs beyond the interface note (Interface of burdekin): pins, supplies, clocking, reset, scan, power and the hand-off views.
 
-Pin order
----------
+Unless a line names another run, every figure comes from the whole sign-off run of the final database at commit 51e0aa5 (run record "Second pass: wire RC, register-file read, ECO", section "Final database"). That database is build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb. The figures will be refreshed from the release run.
+
+Outline
+-------
+
+The die is 2722.08 x 1701.00 um (4.630 mm2). The core is 2685.60 x 1678.32 um (4.507 mm2), and its origin lies 18.24 um inside the die on the west and 11.34 um on the south. Signals use Metal1 to Metal5, and the supply straps use TopMetal1. TopMetal2 carries nothing of the block and belongs to the chip.
+
+Pins
+----
 
 All stream pins, `clk` and `rst_n` are on the south edge, in the hub's order from west to east:
 
@@ -14,30 +21,336 @@ All stream pins, `clk` and `rst_n` are on the south edge, in the hub's order fro
 #. `m_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tuser[0]`, `m_axis_tuser[1]`
 #. `m_axis_tdata[0]` to `m_axis_tdata[63]`
 
-The sample stream lies in the west half, the result stream in the east half. The scan ports are on the west edge, from south to north: `scan_en`, then `scan_in[i]` and `scan_out[i]` for i = 0 to 7.
+The sample stream lies in the west half and the result stream in the east half, centred on `clk` at x = 1358.40 um. South pins are Metal2 shapes of 0.30 x 2.00 um at a pitch of 5.76 um, from x = 960.96 to 1761.60 um. The scan ports are on the west edge, from south to north `scan_en`, then `scan_in[i]` and `scan_out[i]` for i = 0 to 7. They are Metal3 shapes of 2.00 x 0.30 um at a pitch of 10.08 um, from y = 764.82 to 926.10 um. Every pin shape touches the die edge.
+
+The table below is the output of `scripts/pin_table.tcl` on the final database, unchanged. It lists the south edge from west to east and then the west edge from south to north. Positions are the centres of the pin shapes, in um from the die's lower-left corner. To rebuild it from another database:
+
+::
+
+    PIN_ODB=path/6_final.odb openroad -no_init -no_splash -exit scripts/pin_table.tcl
+
+=====  ==================  =========  =====  ======  =======  ======  ===========
+Order  Pin                 Direction  Edge   Layer   x (um)   y (um)  Size (um)
+=====  ==================  =========  =====  ======  =======  ======  ===========
+1      `s_axis_tdata[0]`   input      south  Metal2  960.96   1.00    0.30 x 2.00
+2      `s_axis_tdata[1]`   input      south  Metal2  966.72   1.00    0.30 x 2.00
+3      `s_axis_tdata[2]`   input      south  Metal2  972.48   1.00    0.30 x 2.00
+4      `s_axis_tdata[3]`   input      south  Metal2  978.24   1.00    0.30 x 2.00
+5      `s_axis_tdata[4]`   input      south  Metal2  984.00   1.00    0.30 x 2.00
+6      `s_axis_tdata[5]`   input      south  Metal2  989.76   1.00    0.30 x 2.00
+7      `s_axis_tdata[6]`   input      south  Metal2  995.52   1.00    0.30 x 2.00
+8      `s_axis_tdata[7]`   input      south  Metal2  1001.28  1.00    0.30 x 2.00
+9      `s_axis_tdata[8]`   input      south  Metal2  1007.04  1.00    0.30 x 2.00
+10     `s_axis_tdata[9]`   input      south  Metal2  1012.80  1.00    0.30 x 2.00
+11     `s_axis_tdata[10]`  input      south  Metal2  1018.56  1.00    0.30 x 2.00
+12     `s_axis_tdata[11]`  input      south  Metal2  1024.32  1.00    0.30 x 2.00
+13     `s_axis_tdata[12]`  input      south  Metal2  1030.08  1.00    0.30 x 2.00
+14     `s_axis_tdata[13]`  input      south  Metal2  1035.84  1.00    0.30 x 2.00
+15     `s_axis_tdata[14]`  input      south  Metal2  1041.60  1.00    0.30 x 2.00
+16     `s_axis_tdata[15]`  input      south  Metal2  1047.36  1.00    0.30 x 2.00
+17     `s_axis_tdata[16]`  input      south  Metal2  1053.12  1.00    0.30 x 2.00
+18     `s_axis_tdata[17]`  input      south  Metal2  1058.88  1.00    0.30 x 2.00
+19     `s_axis_tdata[18]`  input      south  Metal2  1064.64  1.00    0.30 x 2.00
+20     `s_axis_tdata[19]`  input      south  Metal2  1070.40  1.00    0.30 x 2.00
+21     `s_axis_tdata[20]`  input      south  Metal2  1076.16  1.00    0.30 x 2.00
+22     `s_axis_tdata[21]`  input      south  Metal2  1081.92  1.00    0.30 x 2.00
+23     `s_axis_tdata[22]`  input      south  Metal2  1087.68  1.00    0.30 x 2.00
+24     `s_axis_tdata[23]`  input      south  Metal2  1093.44  1.00    0.30 x 2.00
+25     `s_axis_tdata[24]`  input      south  Metal2  1099.20  1.00    0.30 x 2.00
+26     `s_axis_tdata[25]`  input      south  Metal2  1104.96  1.00    0.30 x 2.00
+27     `s_axis_tdata[26]`  input      south  Metal2  1110.72  1.00    0.30 x 2.00
+28     `s_axis_tdata[27]`  input      south  Metal2  1116.48  1.00    0.30 x 2.00
+29     `s_axis_tdata[28]`  input      south  Metal2  1122.24  1.00    0.30 x 2.00
+30     `s_axis_tdata[29]`  input      south  Metal2  1128.00  1.00    0.30 x 2.00
+31     `s_axis_tdata[30]`  input      south  Metal2  1133.76  1.00    0.30 x 2.00
+32     `s_axis_tdata[31]`  input      south  Metal2  1139.52  1.00    0.30 x 2.00
+33     `s_axis_tdata[32]`  input      south  Metal2  1145.28  1.00    0.30 x 2.00
+34     `s_axis_tdata[33]`  input      south  Metal2  1151.04  1.00    0.30 x 2.00
+35     `s_axis_tdata[34]`  input      south  Metal2  1156.80  1.00    0.30 x 2.00
+36     `s_axis_tdata[35]`  input      south  Metal2  1162.56  1.00    0.30 x 2.00
+37     `s_axis_tdata[36]`  input      south  Metal2  1168.32  1.00    0.30 x 2.00
+38     `s_axis_tdata[37]`  input      south  Metal2  1174.08  1.00    0.30 x 2.00
+39     `s_axis_tdata[38]`  input      south  Metal2  1179.84  1.00    0.30 x 2.00
+40     `s_axis_tdata[39]`  input      south  Metal2  1185.60  1.00    0.30 x 2.00
+41     `s_axis_tdata[40]`  input      south  Metal2  1191.36  1.00    0.30 x 2.00
+42     `s_axis_tdata[41]`  input      south  Metal2  1197.12  1.00    0.30 x 2.00
+43     `s_axis_tdata[42]`  input      south  Metal2  1202.88  1.00    0.30 x 2.00
+44     `s_axis_tdata[43]`  input      south  Metal2  1208.64  1.00    0.30 x 2.00
+45     `s_axis_tdata[44]`  input      south  Metal2  1214.40  1.00    0.30 x 2.00
+46     `s_axis_tdata[45]`  input      south  Metal2  1220.16  1.00    0.30 x 2.00
+47     `s_axis_tdata[46]`  input      south  Metal2  1225.92  1.00    0.30 x 2.00
+48     `s_axis_tdata[47]`  input      south  Metal2  1231.68  1.00    0.30 x 2.00
+49     `s_axis_tdata[48]`  input      south  Metal2  1237.44  1.00    0.30 x 2.00
+50     `s_axis_tdata[49]`  input      south  Metal2  1243.20  1.00    0.30 x 2.00
+51     `s_axis_tdata[50]`  input      south  Metal2  1248.96  1.00    0.30 x 2.00
+52     `s_axis_tdata[51]`  input      south  Metal2  1254.72  1.00    0.30 x 2.00
+53     `s_axis_tdata[52]`  input      south  Metal2  1260.48  1.00    0.30 x 2.00
+54     `s_axis_tdata[53]`  input      south  Metal2  1266.24  1.00    0.30 x 2.00
+55     `s_axis_tdata[54]`  input      south  Metal2  1272.00  1.00    0.30 x 2.00
+56     `s_axis_tdata[55]`  input      south  Metal2  1277.76  1.00    0.30 x 2.00
+57     `s_axis_tdata[56]`  input      south  Metal2  1283.52  1.00    0.30 x 2.00
+58     `s_axis_tdata[57]`  input      south  Metal2  1289.28  1.00    0.30 x 2.00
+59     `s_axis_tdata[58]`  input      south  Metal2  1295.04  1.00    0.30 x 2.00
+60     `s_axis_tdata[59]`  input      south  Metal2  1300.80  1.00    0.30 x 2.00
+61     `s_axis_tdata[60]`  input      south  Metal2  1306.56  1.00    0.30 x 2.00
+62     `s_axis_tdata[61]`  input      south  Metal2  1312.32  1.00    0.30 x 2.00
+63     `s_axis_tdata[62]`  input      south  Metal2  1318.08  1.00    0.30 x 2.00
+64     `s_axis_tdata[63]`  input      south  Metal2  1323.84  1.00    0.30 x 2.00
+65     `s_axis_tuser[0]`   input      south  Metal2  1329.60  1.00    0.30 x 2.00
+66     `s_axis_tuser[1]`   input      south  Metal2  1335.36  1.00    0.30 x 2.00
+67     `s_axis_tlast`      input      south  Metal2  1341.12  1.00    0.30 x 2.00
+68     `s_axis_tvalid`     input      south  Metal2  1346.88  1.00    0.30 x 2.00
+69     `s_axis_tready`     output     south  Metal2  1352.64  1.00    0.30 x 2.00
+70     `clk`               input      south  Metal2  1358.40  1.00    0.30 x 2.00
+71     `rst_n`             input      south  Metal2  1364.16  1.00    0.30 x 2.00
+72     `m_axis_tready`     input      south  Metal2  1369.92  1.00    0.30 x 2.00
+73     `m_axis_tvalid`     output     south  Metal2  1375.68  1.00    0.30 x 2.00
+74     `m_axis_tlast`      output     south  Metal2  1381.44  1.00    0.30 x 2.00
+75     `m_axis_tuser[0]`   output     south  Metal2  1387.20  1.00    0.30 x 2.00
+76     `m_axis_tuser[1]`   output     south  Metal2  1392.96  1.00    0.30 x 2.00
+77     `m_axis_tdata[0]`   output     south  Metal2  1398.72  1.00    0.30 x 2.00
+78     `m_axis_tdata[1]`   output     south  Metal2  1404.48  1.00    0.30 x 2.00
+79     `m_axis_tdata[2]`   output     south  Metal2  1410.24  1.00    0.30 x 2.00
+80     `m_axis_tdata[3]`   output     south  Metal2  1416.00  1.00    0.30 x 2.00
+81     `m_axis_tdata[4]`   output     south  Metal2  1421.76  1.00    0.30 x 2.00
+82     `m_axis_tdata[5]`   output     south  Metal2  1427.52  1.00    0.30 x 2.00
+83     `m_axis_tdata[6]`   output     south  Metal2  1433.28  1.00    0.30 x 2.00
+84     `m_axis_tdata[7]`   output     south  Metal2  1439.04  1.00    0.30 x 2.00
+85     `m_axis_tdata[8]`   output     south  Metal2  1444.80  1.00    0.30 x 2.00
+86     `m_axis_tdata[9]`   output     south  Metal2  1450.56  1.00    0.30 x 2.00
+87     `m_axis_tdata[10]`  output     south  Metal2  1456.32  1.00    0.30 x 2.00
+88     `m_axis_tdata[11]`  output     south  Metal2  1462.08  1.00    0.30 x 2.00
+89     `m_axis_tdata[12]`  output     south  Metal2  1467.84  1.00    0.30 x 2.00
+90     `m_axis_tdata[13]`  output     south  Metal2  1473.60  1.00    0.30 x 2.00
+91     `m_axis_tdata[14]`  output     south  Metal2  1479.36  1.00    0.30 x 2.00
+92     `m_axis_tdata[15]`  output     south  Metal2  1485.12  1.00    0.30 x 2.00
+93     `m_axis_tdata[16]`  output     south  Metal2  1490.88  1.00    0.30 x 2.00
+94     `m_axis_tdata[17]`  output     south  Metal2  1496.64  1.00    0.30 x 2.00
+95     `m_axis_tdata[18]`  output     south  Metal2  1502.40  1.00    0.30 x 2.00
+96     `m_axis_tdata[19]`  output     south  Metal2  1508.16  1.00    0.30 x 2.00
+97     `m_axis_tdata[20]`  output     south  Metal2  1513.92  1.00    0.30 x 2.00
+98     `m_axis_tdata[21]`  output     south  Metal2  1519.68  1.00    0.30 x 2.00
+99     `m_axis_tdata[22]`  output     south  Metal2  1525.44  1.00    0.30 x 2.00
+100    `m_axis_tdata[23]`  output     south  Metal2  1531.20  1.00    0.30 x 2.00
+101    `m_axis_tdata[24]`  output     south  Metal2  1536.96  1.00    0.30 x 2.00
+102    `m_axis_tdata[25]`  output     south  Metal2  1542.72  1.00    0.30 x 2.00
+103    `m_axis_tdata[26]`  output     south  Metal2  1548.48  1.00    0.30 x 2.00
+104    `m_axis_tdata[27]`  output     south  Metal2  1554.24  1.00    0.30 x 2.00
+105    `m_axis_tdata[28]`  output     south  Metal2  1560.00  1.00    0.30 x 2.00
+106    `m_axis_tdata[29]`  output     south  Metal2  1565.76  1.00    0.30 x 2.00
+107    `m_axis_tdata[30]`  output     south  Metal2  1571.52  1.00    0.30 x 2.00
+108    `m_axis_tdata[31]`  output     south  Metal2  1577.28  1.00    0.30 x 2.00
+109    `m_axis_tdata[32]`  output     south  Metal2  1583.04  1.00    0.30 x 2.00
+110    `m_axis_tdata[33]`  output     south  Metal2  1588.80  1.00    0.30 x 2.00
+111    `m_axis_tdata[34]`  output     south  Metal2  1594.56  1.00    0.30 x 2.00
+112    `m_axis_tdata[35]`  output     south  Metal2  1600.32  1.00    0.30 x 2.00
+113    `m_axis_tdata[36]`  output     south  Metal2  1606.08  1.00    0.30 x 2.00
+114    `m_axis_tdata[37]`  output     south  Metal2  1611.84  1.00    0.30 x 2.00
+115    `m_axis_tdata[38]`  output     south  Metal2  1617.60  1.00    0.30 x 2.00
+116    `m_axis_tdata[39]`  output     south  Metal2  1623.36  1.00    0.30 x 2.00
+117    `m_axis_tdata[40]`  output     south  Metal2  1629.12  1.00    0.30 x 2.00
+118    `m_axis_tdata[41]`  output     south  Metal2  1634.88  1.00    0.30 x 2.00
+119    `m_axis_tdata[42]`  output     south  Metal2  1640.64  1.00    0.30 x 2.00
+120    `m_axis_tdata[43]`  output     south  Metal2  1646.40  1.00    0.30 x 2.00
+121    `m_axis_tdata[44]`  output     south  Metal2  1652.16  1.00    0.30 x 2.00
+122    `m_axis_tdata[45]`  output     south  Metal2  1657.92  1.00    0.30 x 2.00
+123    `m_axis_tdata[46]`  output     south  Metal2  1663.68  1.00    0.30 x 2.00
+124    `m_axis_tdata[47]`  output     south  Metal2  1669.44  1.00    0.30 x 2.00
+125    `m_axis_tdata[48]`  output     south  Metal2  1675.20  1.00    0.30 x 2.00
+126    `m_axis_tdata[49]`  output     south  Metal2  1680.96  1.00    0.30 x 2.00
+127    `m_axis_tdata[50]`  output     south  Metal2  1686.72  1.00    0.30 x 2.00
+128    `m_axis_tdata[51]`  output     south  Metal2  1692.48  1.00    0.30 x 2.00
+129    `m_axis_tdata[52]`  output     south  Metal2  1698.24  1.00    0.30 x 2.00
+130    `m_axis_tdata[53]`  output     south  Metal2  1704.00  1.00    0.30 x 2.00
+131    `m_axis_tdata[54]`  output     south  Metal2  1709.76  1.00    0.30 x 2.00
+132    `m_axis_tdata[55]`  output     south  Metal2  1715.52  1.00    0.30 x 2.00
+133    `m_axis_tdata[56]`  output     south  Metal2  1721.28  1.00    0.30 x 2.00
+134    `m_axis_tdata[57]`  output     south  Metal2  1727.04  1.00    0.30 x 2.00
+135    `m_axis_tdata[58]`  output     south  Metal2  1732.80  1.00    0.30 x 2.00
+136    `m_axis_tdata[59]`  output     south  Metal2  1738.56  1.00    0.30 x 2.00
+137    `m_axis_tdata[60]`  output     south  Metal2  1744.32  1.00    0.30 x 2.00
+138    `m_axis_tdata[61]`  output     south  Metal2  1750.08  1.00    0.30 x 2.00
+139    `m_axis_tdata[62]`  output     south  Metal2  1755.84  1.00    0.30 x 2.00
+140    `m_axis_tdata[63]`  output     south  Metal2  1761.60  1.00    0.30 x 2.00
+141    `scan_en`           input      west   Metal3  1.00     764.82  2.00 x 0.30
+142    `scan_in[0]`        input      west   Metal3  1.00     774.90  2.00 x 0.30
+143    `scan_out[0]`       output     west   Metal3  1.00     784.98  2.00 x 0.30
+144    `scan_in[1]`        input      west   Metal3  1.00     795.06  2.00 x 0.30
+145    `scan_out[1]`       output     west   Metal3  1.00     805.14  2.00 x 0.30
+146    `scan_in[2]`        input      west   Metal3  1.00     815.22  2.00 x 0.30
+147    `scan_out[2]`       output     west   Metal3  1.00     825.30  2.00 x 0.30
+148    `scan_in[3]`        input      west   Metal3  1.00     835.38  2.00 x 0.30
+149    `scan_out[3]`       output     west   Metal3  1.00     845.46  2.00 x 0.30
+150    `scan_in[4]`        input      west   Metal3  1.00     855.54  2.00 x 0.30
+151    `scan_out[4]`       output     west   Metal3  1.00     865.62  2.00 x 0.30
+152    `scan_in[5]`        input      west   Metal3  1.00     875.70  2.00 x 0.30
+153    `scan_out[5]`       output     west   Metal3  1.00     885.78  2.00 x 0.30
+154    `scan_in[6]`        input      west   Metal3  1.00     895.86  2.00 x 0.30
+155    `scan_out[6]`       output     west   Metal3  1.00     905.94  2.00 x 0.30
+156    `scan_in[7]`        input      west   Metal3  1.00     916.02  2.00 x 0.30
+157    `scan_out[7]`       output     west   Metal3  1.00     926.10  2.00 x 0.30
+=====  ==================  =========  =====  ======  =======  ======  ===========
 
 Supplies
 --------
 
-The block's supply pins are its vertical TopMetal1 straps, 6 um wide at a pitch of 75.6 um, VDD and VSS alternating 37.8 um apart, across the full core height. Inside, Metal1 rails reach them by via stacks, and each bank has its own Metal5 straps across its Metal4 supply pins (VDD!, VDDARRAY! and VSS!, all joined to VDD and VSS). TopMetal2 carries nothing of the block and is free for the chip.
+The block has one supply net, VDD at 1.2 V, and one ground net, VSS. Its supply pins are the vertical TopMetal1 straps of its grid, 6 um wide across the full core height, VDD and VSS alternating 37.8 um apart. The second table of `scripts/pin_table.tcl` gives them:
 
-The chip is expected to feed the block from horizontal TopMetal2 straps at a pitch of 180 um, VDD and VSS alternating every 90 um, the first VDD strap 45 um above the die's south edge. Sign-off judges static IR drop with one feed point at each crossing of such a strap with a block strap of the same net (signoff/burdekin_feeds.toml, written by scripts/feed_points.tcl). The limit of 3% per rail is the block's share; the chip's own drop comes on top.
+=====  ======  =========  ======  ==========  ==========  =================  ================
+Pin    Use     Layer      Straps  Width (um)  Pitch (um)  x of centres (um)  y (um)
+=====  ======  =========  ======  ==========  ==========  =================  ================
+`VDD`  power   TopMetal1  36      6.00        75.60       31.84 to 2677.84   11.12 to 1689.88
+`VSS`  ground  TopMetal1  35      6.00        75.60       69.64 to 2640.04   10.71 to 1690.29
+=====  ======  =========  ======  ==========  ==========  =================  ================
 
-Clocking and reset
-------------------
+Inside the block, the Metal1 rails of the cell rows reach the straps by via stacks at every crossing. Each bank has its own Metal5 straps across its Metal4 supply pins (VDD!, VDDARRAY! and VSS!, all joined to VDD and VSS), which connect up to the TopMetal1 straps. No other supply is brought out.
 
-- `clk` is the hub's clock, 9.765625 ns in functional mode and 40 ns in scan shift. The block has one clock domain and no generated clocks. Row clock gates of the register file take `scan_en` on their test enable.
-- Port budgets are counted from the mean clock arrival at the block's registers: 3.9 ns for the sample stream, 4.4 ns for the result stream, 4.9 ns for `rst_n`, with 0.3 ns of setup and 50 ps of hold uncertainty.
-- `rst_n` is synchronous and active low, with a minimum length of one cycle. `s_axis_tready` is high again within 4 cycles after it ends. After a reset the block drops every beat up to and including the first with `s_axis_tlast`, so the hub loses at most one packet.
+Feed points
+~~~~~~~~~~~
 
-Outline and views
------------------
+We assume that the chip feeds the block from horizontal TopMetal2 straps at a pitch of 180 um, VDD and VSS alternating every 90 um, with the first VDD strap 45 um above the die's south edge. Each crossing of such a strap with a block strap of the same net is a feed point:
 
-The die is 2722.1 x 1701.0 um (4.630 mm2) and the core 2685.6 x 1678.3 um (4.507 mm2), with the core's origin 18.24 um inside the die's on the west and 11.34 um on the south. `make views` writes the GDS, the LEF abstract, a Liberty model for the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C) corners, the netlist, a SPEF for each corner and the SDC of each mode from the final database. Each Liberty model is written with its own corner alone loaded and from constraints without a driving cell on the clock, so its arcs are the block's own. The SRAM's fast library is characterised at -55 C, the only fast corner the kit ships for it. views/README.md lists the files and what the check that follows them holds.
+- VDD: 10 feed points on each of its 36 straps, at y = 45, 225, ... 1665 um, 360 in all.
+- VSS: 9 feed points on each of its 35 straps, at y = 135, 315, ... 1575 um, 315 in all.
+
+scripts/feed_points.tcl writes these points from the block's straps into signoff/burdekin_feeds.toml, which sign-off's IR check reads. A chip grid of another pitch or offset needs the file written again and the IR check repeated. The abstract leaves TopMetal2 free, and a test top with TopMetal2 straps over the block got its TopVia2 vias from `pdngen` (Hand-off views, section "Abstract").
+
+IR drop
+~~~~~~~
+
+The static IR limit is 3% of the supply per rail, 36 mV at 1.2 V. Sign-off holds every feed point at its ideal voltage, so the drop it judges is the block's alone, from the feed points to the cells. The drop of the chip's grid up to the feed points is not part of it and comes on top.
+
+====  ========  =========  =================================
+Rail  Drop (%)  Drop (mV)  Worst point (um)
+====  ========  =========  =================================
+VDD   0.095     1.14       (464.9, 800.9), a clock buffer
+VSS   0.073     0.88       (956.4, 548.5), a clock buffer
+====  ========  =========  =================================
+
+The block draws about 51 mA on average at the sustained workload (61.7 mW at 1.2 V, see "Power"). If the chip holds 3% for the whole path from its supply pads to the cells, the block takes about 0.1% of it, which leaves 2.9% to the chip's grid. Dynamic drop was not analysed.
+
+Clock
+-----
+
+`clk` is the hub's clock, 9.765625 ns (102.4 MHz) in functional mode and 40 ns (25 MHz) in scan shift. The block has one clock domain, no generated clock and no clock output. The tree drives 5,634 registers and the six banks. The rows of the register file are gated by integrated clock gates, which take `scan_en` on their test enable.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the clock arrival at the block's clock pins, counted from the `clk` pin. The register and SRAM columns were computed for these notes with the tree walk of scripts/clock_skew.tcl on sign-off's extraction of each corner (build/signoff/full/parasitics), functional constraints and no derating, in one openroad run per corner. The reference is sign-off's mean arrival at the registers, midway between early and late with 5% OCV, from which the port budgets are counted. The last column is the clock-tree path of the Liberty model of `make views` (rise, minimum to maximum).
+
+=========  ===============  =========  ===============  ==============  ===============
+Corner     Registers (ns)   Mean (ns)  SRAMs (ns)       Reference (ns)  Liberty (ns)
+=========  ===============  =========  ===============  ==============  ===============
+slow       2.514 to 3.144   2.811      2.658 to 3.034   2.785           2.262 to 2.886
+typical    1.616 to 2.048   1.806      1.710 to 1.980   1.786           1.478 to 1.907
+fast       1.129 to 1.448   1.258      1.196 to 1.402   1.241           1.040 to 1.366
+=========  ===============  =========  ===============  ==============  ===============
+
+The Liberty models read 0.1 to 0.25 ns low, because 1,002 drivers stay unannotated when they are written (Release notes of burdekin 1.0, section "Open items"). `make check-clock-skew` reads the nominal extraction at every corner and gives 2.461 to 3.082 ns at slow. Sign-off reads a register skew of 0.625 ns at slow and a worst clock-pin slew of 101 ps at typical.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget is an external delay, counted from the mean clock arrival at the block's registers (the reference above) and not from the `clk` pin.
+
+============================  ==========  ===========  =====
+Ports                         Input (ns)  Output (ns)  Modes
+============================  ==========  ===========  =====
+`s_axis_*`                    3.9         3.9          func, shift
+`m_axis_*`                    4.4         4.4          func, shift
+`rst_n`                       4.9                      func, shift
+`scan_en`, `scan_in[*]`       3.9                      func
+`scan_out[*]`                               3.9          func
+`scan_en`, `scan_in[*]`       10.0                     shift
+`scan_out[*]`                               10.0         shift
+============================  ==========  ===========  =====
+
+The minimum external delay is 0 ns on every port. Inputs are driven by sg13g2_buf_4 and outputs carry 10 fF. Uncertainty is 0.3 ns for setup and 50 ps for hold.
+
+The budgets hold on the chip only if the hub's stream registers are clocked together with the block's registers. The chip's tree must therefore reach the `clk` pin earlier than the hub's registers by the block's insertion delay (2.785 ns at slow, 1.786 ns at typical, 1.241 ns at fast). A tree that balances the `clk` pin itself against the hub puts the block's registers 2.8 ns late at slow, so every input needs that much more hold from the hub and every output loses that much setup. The Liberty models carry the insertion delay for this balancing, with the low reading noted above. The hand-off SDC of each mode gives every port delay a register clock pin as its reference (`-reference_pin`), so it times the same budgets on its own.
+
+The registers at the ports arrive at most 0.331 ns after the mean at slow (`u_sample_input/s_axis_tready`, at 3.117 ns), 0.241 ns at typical and 0.189 ns at fast, within sign-off's limit of 0.5 ns. At the boundary, output setup has at least +2.663 ns of slack at slow and output hold at least +0.113 ns at fast.
+
+Reset
+-----
+
+`rst_n` is synchronous and active low, and is registered at its pin. The chip must drive it from the `clk` domain within its budget of 4.9 ns. Its minimum length is one cycle: one rising edge of `clk` with `rst_n` low resets the whole block.
+
+- At the first edge with `rst_n` low, `s_axis_tready` and `m_axis_tvalid` are cleared. A beat or record that transfers at that edge is dropped, and from the next edge until initialisation ends no transfer completes on either stream.
+- `s_axis_tready` is high again within 4 cycles after the first rising edge at which `rst_n` is high. No memory is cleared.
+- After reset the block takes and drops every beat up to and including the first beat with `s_axis_tlast` high, because it cannot know where the hub stands in a packet. A hub that starts cleanly after reset loses its first packet. It can send a single beat with `s_axis_tlast` high first, which is dropped instead.
+- Frame and window numbers restart at 0, the default taps and all eight channels are in force, and records and sums still held in the block are lost.
+
+Bench run `resets` covers these rules, with resets in every cycle of a frame, of a record transfer and inside a configuration packet. The four-state reset check of `make own-checks` sees no unknown control output in 40,000 cycles.
+
+Scan
+----
+
+Eight chains hold the block's 5,634 scan flip-flops, each from `scan_in[i]` to `scan_out[i]`:
+
+=====  ===========  ============  ===========
+Chain  Input        Output        Flip-flops
+=====  ===========  ============  ===========
+0      scan_in[0]   scan_out[0]   705
+1      scan_in[1]   scan_out[1]   705
+2      scan_in[2]   scan_out[2]   704
+3      scan_in[3]   scan_out[3]   704
+4      scan_in[4]   scan_out[4]   704
+5      scan_in[5]   scan_out[5]   704
+6      scan_in[6]   scan_out[6]   704
+7      scan_in[7]   scan_out[7]   704
+=====  ===========  ============  ===========
+
+The lengths were traced for these notes with scripts/scan_shift.py on the final database, the check that `make check-scan-shift-final` runs, which also shifted a stream through every chain in order. The chains are stitched by placement, so the RTL ties `scan_out` low and only the netlist carries them. Their order is in the netlist view. No scan DEF or test-pattern model is delivered.
+
+- In functional mode `scan_en` must be held low. Sign-off times that mode with `scan_en` at 0, and the final netlist was proven equal to the RTL with `scan_en` at 0.
+- In shift `scan_en` is high and `clk` runs at 40 ns (25 MHz). Every flop then loads its scan input and every clock gate is open. Setup slack is +26.797 ns at slow and hold slack +0.079 ns at fast.
+- Neither mode times `scan_en` while it changes, so the turn from shift to capture is not checked inside the block. The Liberty models carry setup and hold arcs for `scan_en`, and the top must time it. No capture mode is signed off.
+
+Power
+-----
+
+At the sustained workload the block takes 61.69 mW at the typical corner (1.2 V, 25 C) in functional mode. The activity is that of sign-off's power check: the toggles of every pin in a zero-delay simulation of the final netlist running bench test `workload` (one frame every 200 cycles, 4.46 ms), with all 198,446 pins annotated. Glitch power is left out, and no other corner was computed.
+
+=====================  ==========
+Group                  Power (mW)
+=====================  ==========
+Clock tree             27.93
+Registers              21.37
+Combinational logic    10.84
+SRAM banks             1.55
+Total                  61.69
+=====================  ==========
+
+Of the total, 42.92 mW is internal power, 18.75 mW switching power and 0.019 mW leakage.
 
 Latency and throughput
 ----------------------
 
 - The block takes one frame every 200 cycles indefinitely without back-pressure while the result stream takes its records: about 32,000 band-0 records and 3,000 RMS records per second with 200 ms windows, or one record per 2,900 cycles on average.
-- A band-0 sample leaves within about 60 frames of its level-7 release frame. The RMS records of a window leave within about 250 frames after the window ends.
-- A stalled result stream throttles the sample stream after at most about 128 frames; nothing is lost.
+- A band-0 sample leaves within about 60 frames of its level-7 release frame (57 frames in bench test `workload`). The RMS records of a window leave within about 250 frames after the window ends.
+- A stalled result stream throttles the sample stream after at most about 128 frames. Nothing is lost.
+
+Hand-off views
+--------------
+
+`make views` writes the views of the final database into build/views and checks them with views/check_views.py (Hand-off views). For these notes the check was repeated on build/views, whose GDS is the one of the sign-off run: 11 files checked, no failure.
+
+=================================  ======================================  =================================  ====================================================
+File                               Corner                                  Mode                               Content
+=================================  ======================================  =================================  ====================================================
+burdekin.gds                       all                                     all                                layout with the SRAMs merged in
+burdekin.lef                       all                                     all                                abstract: outline, pins, supply straps, obstructions
+burdekin.v                         all                                     all (scan chains included)         netlist without fill cells
+burdekin_slow.spef                 slow, max RC (capacitance x 1.12)       all                                parasitics
+burdekin_typ.spef                  typical, nominal RC                     all                                parasitics, the kit's extraction
+burdekin_fast.spef                 fast, min RC (capacitance x 0.88)       all                                parasitics
+burdekin_slow_1p08V_125C.lib       slow, 1.08 V, 125 C                     both, `scan_en` free               timing model
+burdekin_typ_1p20V_25C.lib         typical, 1.20 V, 25 C                   both, `scan_en` free               timing model
+burdekin_fast_1p32V_m40C.lib       fast, 1.32 V, -40 C                     both, `scan_en` free               timing model
+burdekin_func.sdc                  typical (reference pin)                 func, 9.765625 ns, `scan_en` 0     constraints with resolved port budgets
+burdekin_shift.sdc                 typical (reference pin)                 shift, 40 ns, `scan_en` 1          constraints with resolved port budgets
+=================================  ======================================  =================================  ====================================================
+
+Each timing model is written with its own corner alone loaded and from constraints without a driving cell on the clock, so its arcs are the block's own. The SRAM's fast library is characterised at -55 C, the only fast corner the kit ships for it. The abstract carries no antenna values, so the top must protect the nets that cross the block's edge.
