@@ -6,10 +6,20 @@ set block [ord::get_db_block]
 
 # SIGN-OFF PARASITICS
 # Sign-off extracts from its own export of the database, in which the slashes that the tree builder escapes in
-# names are plain. The same names are taken here, or the SPEF misses the nets of the register file's row clocks.
-foreach object [concat [$block getInsts] [$block getNets]] {
-  if {[regsub -all {\\/} [$object getName] / plain]} {
-    $object rename $plain
+# names are plain. This session takes the same names, or the SPEF misses the nets of the register file's row
+# clocks, and gives the tree builder's names back before the database is written.
+set renamed_insts {}
+set renamed_nets {}
+foreach inst [$block getInsts] {
+  if {[regsub -all {\\/} [$inst getName] / plain]} {
+    dict set renamed_insts $plain [$inst getName]
+    $inst rename $plain
+  }
+}
+foreach net [$block getNets] {
+  if {[regsub -all {\\/} [$net getName] / plain]} {
+    dict set renamed_nets $plain [$net getName]
+    $net rename $plain
   }
 }
 foreach corner $::env(CORNERS) {
@@ -28,18 +38,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] report_corners.tcl]
 report_corners eco_start
 
-# Output pins that carry more than the given share of their capacitance limit.
+# Drivers whose net carries more than the given share of a capacitance or slew limit, at the driver or a load.
 proc loaded_pins {share} {
-  with_output_to_variable report {
-    report_check_types -max_capacitance -max_count 1000 -digits 4
-  }
-  set pins {}
-  foreach {line pin limit load} [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(\w+\)$} $report] {
-    if {$load > $share * $limit} {
-      lappend pins $pin
+  set drivers {}
+  foreach check {-max_capacitance -max_slew} {
+    with_output_to_variable report "report_check_types $check -max_count 1000 -digits 4"
+    foreach {line name limit value} [regexp -all -inline -line {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \(\w+\)$} $report] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || $value <= $share * $limit} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      }
+      foreach driver $pin {
+        lappend drivers [get_full_name $driver]
+      }
     }
   }
-  return [lsort -unique $pins]
+  return [lsort -unique $drivers]
 }
 
 set start_loaded [loaded_pins 0.9]
@@ -109,47 +126,50 @@ if {!$sizing_only} {
 
 # LOAD LIMITS
 # repair_design buffers a net by its placement estimate, so a net that routing stretched far past it keeps its
-# capacitance violation, and rerouting can push a net near its limit over it. A driver above 90% of its limit, at
-# sign-off or now, is sized up. Where there is no larger size, a driver over its limit gets a buffer beside it.
+# violation, and rerouting can push a net near a capacitance or slew limit over it. A driver above 90% of a limit,
+# at sign-off or now, is sized up. Where there is no larger size, a driver still above it gets a buffer beside it.
 # The sizing round reroutes the nets of every cell it resizes, and one such net grew by 12% to 302 fF, so there
 # the bar is 80%.
 set near [expr {$sizing_only ? 0.8 : 0.9}]
 set load_buffers 0
-set pins $start_loaded
-foreach round {1 2 3} {
-  set over [loaded_pins 1.0]
-  foreach name [lsort -unique [concat $pins [loaded_pins $near]]] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    set inst [get_cells -of_objects $pin]
-    set master [get_property $inst ref_name]
-    set larger ""
-    if {[regexp {^(.*)_(\d+)$} $master -> stem drive]} {
-      foreach cell [lsort -unique [lmap lib_cell [get_lib_cells */${stem}_*] {get_property $lib_cell name}]] {
-        if {[regexp {_(\d+)$} $cell -> size] && $cell eq "${stem}_$size" && $size > $drive
-            && $cell ni $::env(DONT_USE_CELLS) && ($larger eq "" || $size < $larger_size)} {
-          set larger $cell
-          set larger_size $size
+proc hold_loads {pins share} {
+  foreach round {1 2 3} {
+    set loaded [loaded_pins $share]
+    foreach name [lsort -unique [concat $pins $loaded]] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set master [get_property $inst ref_name]
+      set larger ""
+      if {[regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+        foreach cell [lsort -unique [lmap lib_cell [get_lib_cells */${stem}_*] {get_property $lib_cell name}]] {
+          if {[regexp {_(\d+)$} $cell -> size] && $cell eq "${stem}_$size" && $size > $drive
+              && $cell ni $::env(DONT_USE_CELLS) && ($larger eq "" || $size < $larger_size)} {
+            set larger $cell
+            set larger_size $size
+          }
         }
       }
+      if {$larger ne ""} {
+        replace_cell $inst $larger
+        puts "ECO: $name near its load limit, $master sized to $larger"
+      } elseif {$name in $loaded} {
+        set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
+        set box [$iterm getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set name_new eco_load_$::load_buffers
+        insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -buffer_name $name_new \
+          -net_name $name_new -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+        puts "ECO: $name near its load limit, buffered"
+        incr ::load_buffers
+      }
     }
-    if {$larger ne ""} {
-      replace_cell $inst $larger
-      puts "ECO: $name near its load limit, $master sized to $larger"
-    } elseif {$name in $over} {
-      set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
-      set box [$iterm getBBox]
-      insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_4 -buffer_name eco_load_$load_buffers \
-        -net_name eco_load_$load_buffers \
-        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
-      puts "ECO: $name over its load limit, buffered"
-      incr load_buffers
-    }
+    set pins {}
   }
-  set pins {}
 }
+hold_loads $start_loaded $near
 
 # TIMING
 # Nets that the ECO rebuilds extract about 12% above their estimates once routed, so setup is repaired with 0.3 ns
@@ -157,6 +177,12 @@ foreach round {1 2 3} {
 repair_timing -setup -setup_margin 0.3 -repair_tns $::env(TNS_END_PERCENT) {*}$setup_moves -verbose
 repair_timing -hold -setup_margin 0.3 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 report_corners eco_repair
+
+# LOADS AFTER REPAIR
+# The repairs resize the loads of nets that are then routed again, so every driver is held to the same bar once
+# more before the reroute.
+hold_loads {} $near
+report_corners eco_loads
 
 # LEGALIZATION
 # Cells that the repairs left alone are locked, so that only new and resized cells move.
@@ -231,6 +257,20 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
+
+# NAMES
+dict for {plain name} $renamed_insts {
+  set inst [$block findInst $plain]
+  if {$inst ne "NULL"} {
+    $inst rename $name
+  }
+}
+dict for {plain name} $renamed_nets {
+  set net [$block findNet $plain]
+  if {$net ne "NULL"} {
+    $net rename $name
+  }
+}
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -133,11 +133,11 @@ SIGNOFF_CONFIG ?= signoff/burdekin.toml
 
 signoff: eco
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory -f Makefile own-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-.PHONY: flow synth floorplan gp place cts clock-report grt route gds signoff picture report fit-wire-rc flow-clean
+.PHONY: flow synth floorplan gp place cts clock-report grt route gds signoff picture report engine-report fit-wire-rc flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 gp: $(FLOW_STAMPS)/gp.done
@@ -159,6 +159,13 @@ fit-wire-rc: eco
 report: place
 	DB=3_place.odb SDC=$(CURDIR)/constraints/burdekin_func.sdc $(call ORFS_RUN,report_place.tcl,report_place)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def=$(PLACED_DEF) -rd png=$(FLOW_BUILD)/placed.png
+
+# ENGINE CLUSTER REPORT
+# Bounding boxes of the register file, lanes and coefficient store, and the worst read and tap paths, at placement
+# and at global route.
+engine-report: grt
+	DB=3_place.odb SDC=$(CURDIR)/constraints/burdekin_func.sdc $(call ORFS_RUN,report_engine.tcl,report_engine_place)
+	DB=5_1_grt.odb SDC=$(CURDIR)/constraints/burdekin_func.sdc $(call ORFS_RUN,report_engine.tcl,report_engine_grt)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_STAMPS)

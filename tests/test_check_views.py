@@ -147,7 +147,9 @@ def write_logs(folder):
     logs.mkdir()
     (logs / "abstract.log").write_text(f"abstract: {WIDTH} x {HEIGHT} um, 6 obstruction layers\n")
     for corner in CORNERS:
-        (logs / f"liberty_{corner}.log").write_text("Found 0 unannotated drivers.\nFound 0 partially unannotated drivers.\n")
+        (logs / f"liberty_{corner}.log").write_text("Found 2 unannotated drivers.\n clkload0/X\n clkload1/Y\n"
+                                                    "Found 0 partially unannotated drivers.\n"
+                                                    "Annotation: 0 drivers with loads have no parasitics\n")
 
 
 @pytest.fixture
@@ -185,9 +187,10 @@ def test_good_views_pass(views):
 def test_unannotated_drivers_fail(views):
     log = views / "logs/liberty_typ_1p20V_25C.log"
     log.write_text("[WARNING STA-1650] burdekin_typ.spef line 296117, net clknet_2_0_0_u_register_file/gen_row\\[0\\].row_clock"
-                   " not found.\nFound 1002 unannotated drivers.\nFound 64 partially unannotated drivers.\n")
-    assert failures(check(views)) == ["FAIL logs/liberty_typ_1p20V_25C.log: 1002 unannotated and 64 partially unannotated"
-                                      " drivers, 1 warnings of SPEF names not found"]
+                   " not found.\nFound 1002 unannotated drivers.\nFound 64 partially unannotated drivers.\n"
+                   "Annotation: 606 drivers with loads have no parasitics\n")
+    assert failures(check(views)) == ["FAIL logs/liberty_typ_1p20V_25C.log: 606 drivers with loads and 64 partially"
+                                      " unannotated drivers have no parasitics, 1 warnings of SPEF names not found"]
 
 
 def test_missing_annotation_report_fails(views):

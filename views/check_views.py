@@ -197,13 +197,14 @@ for spef, scale in CAPACITANCE_SCALE.items():
 # are timed with no wire load on those nets.
 for corner in CORNERS:
     log = (folder / f"logs/liberty_{corner}.log").read_text()
-    counts = [re.search(rf"^Found (\d+) {kind}unannotated drivers\.$", log, re.M) for kind in ("", "partially ")]
+    loaded = re.search(r"^Annotation: (\d+) drivers with loads have no parasitics$", log, re.M)
+    partial = re.search(r"^Found (\d+) partially unannotated drivers\.$", log, re.M)
     unknown = len(re.findall(r"STA-16(?:48|50)\] (?!message limit)", log))
-    if None in counts:
+    if not loaded or not partial:
         fail(f"logs/liberty_{corner}.log has no report of parasitic annotation")
-    elif int(counts[0][1]) or int(counts[1][1]) or unknown:
-        fail(f"logs/liberty_{corner}.log: {counts[0][1]} unannotated and {counts[1][1]} partially unannotated drivers, "
-             f"{unknown} warnings of SPEF names not found")
+    elif int(loaded[1]) or int(partial[1]) or unknown:
+        fail(f"logs/liberty_{corner}.log: {loaded[1]} drivers with loads and {partial[1]} partially unannotated drivers "
+             f"have no parasitics, {unknown} warnings of SPEF names not found")
 
 # TIMING MODELS
 clock_out = {}

@@ -13,7 +13,27 @@ read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
 read_liberty ${sram}_$sram_corner.lib
 read_db $::env(VIEW_ODB)
 read_spef $out/burdekin_$corner.spef
-report_parasitic_annotation
+
+# ANNOTATION
+# The tree's dummy loads and the banks' unused outputs drive no load and have no parasitics. Every other
+# driver without them is listed.
+with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+puts $annotation
+set missing 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+    puts "Unannotated: $name"
+    incr missing
+  }
+}
+puts "Annotation: $missing drivers with loads have no parasitics"
 
 # CONSTRAINTS
 read_sdc constraints/burdekin_views.sdc

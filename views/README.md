@@ -44,7 +44,7 @@ The abstract carries no antenna values. The top must protect the nets that cross
 `check_views.py` fails the target unless all of these hold:
 
 - Every file of the table above is there, with the logs of the abstract and Liberty sessions. A missing one stops the check at once.
-- Each Liberty session reports no unannotated and no partially unannotated driver (`report_parasitic_annotation`), and its log has no SPEF name that was not found (STA-1648, STA-1650). A log without the report fails.
+- In each Liberty session, every driver with a load has its parasitics, and no driver is partially annotated (`report_parasitic_annotation`). The tree's dummy loads and the banks' unused outputs drive no load and are left out of the count. The log has no SPEF name that was not found (STA-1648, STA-1650). A log without the report fails.
 - Each Liberty has its corner's library name, operating conditions and nominal values, the die as its area, a clock pin with insertion delay, and every port of the LEF with the arcs above.
 - The LEF, the netlist and every Liberty agree on each port's name, direction and bus width. Every Liberty bus has as many pins as its type has bits.
 - The LEF's SIZE is the die of the database, as the abstract session prints it.
@@ -63,7 +63,7 @@ The check's own test is `tests/test_check_views.py`. It writes a small, consiste
 
 | Bad input | Expected failure |
 |---|---|
-| typical Liberty log with 1,002 unannotated and 64 partially unannotated drivers | unannotated drivers |
+| typical Liberty log with 606 drivers with loads and 64 partially annotated drivers without parasitics | unannotated drivers |
 | fast Liberty log without the annotation report | no report of parasitic annotation |
 | netlist with `s_axis_tdata` declared `[62:0]` | pin `s_axis_tdata` differs between the views |
 | LEF with `rst_n` as an output | pin `rst_n` differs between the views |
