@@ -18,3 +18,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/flow/grt_report.tcl
 # DETAILED ROUTE AND FILL
 # Decap cells beside some cells break M1.b, so the rows are filled with plain fill cells only.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# FINAL REPORT
+# Each corner reads the extraction with its own capacitance scale, as sign-off does.
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/flow/final_report.tcl

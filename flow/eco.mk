@@ -14,7 +14,7 @@ ECO_SPEF_DIR ?= $(ECO_PARASITICS)/parasitics
 ECO_SPEF_SLOW = $(ECO_SPEF_DIR)/slow_1p08V_125C.spef
 ECO_SPEF_FAST = $(ECO_SPEF_DIR)/fast_1p32V_m40C.spef
 ECO_ORFS = $(ORFS) WORK_HOME=$(ECO_BUILD) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_INPUTS := flow/eco.tcl flow/report_corners.tcl flow/grt_layers.tcl flow/parasitics.tcl flow/backend.mk \
+ECO_INPUTS := flow/eco.tcl flow/final_report.tcl flow/report_corners.tcl flow/grt_layers.tcl flow/parasitics.tcl flow/backend.mk \
               flow/config.mk constraints/burdekin_flow.sdc constraints/burdekin_ports.tcl
 FIRST_ROUND_ODB = $(ECO_BUILD)/results/ihp-sg13g2/burdekin/eco1/6_final.odb
 

@@ -33,6 +33,7 @@ PLACE_INPUTS := flow/release_region.tcl flow/repair_setup.tcl
 CTS_INPUTS := flow/backend.mk flow/sram_clock_off.tcl flow/cts_repair.tcl flow/report_corners.tcl \
               constraints/burdekin_flow.sdc constraints/burdekin_ports.tcl
 GRT_INPUTS := flow/grt_layers.tcl flow/grt_report.tcl
+ROUTE_INPUTS := flow/final_report.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -61,6 +62,10 @@ $(FLOW_STAMPS)/cts.key: $(FLOW_STAMPS)/place.key FORCE
 
 $(FLOW_STAMPS)/grt.key: $(FLOW_STAMPS)/cts.key FORCE
 	@sha256sum $< $(GRT_INPUTS) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/grt.key FORCE
+	@sha256sum $< $(ROUTE_INPUTS) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # SYNTHESIS
@@ -109,7 +114,7 @@ $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/grt.key $(FLOW_STAMPS)/cts.done
 	touch $@
 
 # DETAILED ROUTE, FILL AND FINAL REPORT
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 	rm -f $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/gds.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
