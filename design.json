@@ -50,7 +50,9 @@
       "+test=single_channel",
       "+test=fast_input",
       "+test=malformed",
-      "+test=window_numbers"
+      "+test=window_numbers",
+      "+test=reset_random +first_reset=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_beats +first_reset=1 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,6 +28,12 @@ Bench runs
    * - resets
      - Resets of one and seven cycles in mid-traffic, between the beats of a frame (beat taken at the reset edge, and beat held through the reset), inside a configuration packet, back to back, and with m_axis records offered or taken at the reset edge. After each, no handshake until initialisation ends, and s_axis_tready within 4 cycles.
      - R3, R8, S2
+   * - reset_random
+     - Random registers and banks at the start, then a reset of one cycle and 1,025 frames with marks at frames 512 and 1024, so that both sum banks and the history are read before the block has written them. After the readout of window 1, a reset of one cycle with both streams idle, and a frame offered in the first cycle after it.
+     - R8
+   * - reset_beats
+     - A random start and twelve resets of one cycle, each at another cycle of a frame or configuration packet (see "Resets" below), with 200 frames after each.
+     - R3, S2
    * - mask_drain
      - A new mask at each of four windows, with one record taken every 1,000 cycles, so that a readout runs into the second following window.
      - R7, S3
@@ -43,6 +49,97 @@ Bench runs
    * - window_numbers
      - 64 windows of 512 frames, all channels off for the first 60 so that frames arrive every few cycles, then four channels and a tap change. Window numbers past 63 must be right.
      - Window numbering
+
+Resets
+------
+
+`rst_n` is the only reset and its minimum length is one cycle (interface note, section "Resets"), so the runs reset_random and reset_beats apply every reset, the first one included, at that length (`+first_reset=1`). The block has one clock domain. No second reset can be asserted together with `rst_n`, and no transfer crosses between clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Case
+     - Runs
+     - How
+   * - Minimum length from a random start
+     - reset_random, reset_beats
+     - `+verilator+rand+reset+2` with seeds 11 and 12, then a first reset of one cycle. At gate level every run also starts from three random states and from all ones.
+   * - Reset alone
+     - reset_random, resets
+     - reset_random resets once window 1 has been read out, with no beat offered and no record waiting. resets has two resets four cycles apart.
+   * - Reset in mid-traffic
+     - resets, reset_beats
+     - resets holds rst_n low for one to seven cycles while frames arrive every 200 cycles and records are read out.
+   * - Reset in each cycle of a transfer
+     - reset_beats, resets
+     - reset_beats takes each frame beat at the reset edge (mode 1), holds beat 0 or beat 1 through the reset (mode 2), and keeps a beat waiting on a low s_axis_tready at the reset edge (mode 3). It takes each of the five configuration beats at the reset edge, and holds beat 2 through a reset. On the result stream, resets leaves a record offered or has it taken at the reset edge, by turns, with m_axis_tready random in between.
+   * - Access in the first cycle after reset
+     - reset_beats, reset_random
+     - The next beat is offered in the first cycle after the reset, or held from the reset edge on, with m_axis_tready high. The first packet after a reset is a frame or a configuration packet with mask 0 and loud taps, and the block must drop it.
+
+The checks are the same in every run:
+
+- At every edge that follows one that sampled rst_n low, s_axis_tready and m_axis_tvalid must be low.
+- s_axis_tready must rise within 4 cycles after rst_n is sampled high. The summary line prints the worst case (wake_worst).
+- The records of each segment are compared with the model, which drops the first packet after every reset. In reset_random and reset_beats every record of a segment must also arrive before the next reset. This catches a block that ends up silent after a reset, for example with a mask of 0 left over from a packet that the reset cut short.
+
+In resets a reset may cut off the tail of a segment, so there a segment that delivers nothing before the next reset is not flagged. Only the last segment is checked for completeness.
+
+Both runs pass in the sign-off bench check (`signoff run signoff/burdekin.toml --only lock,design,bench`), and in its gate-level check on the synthesized and the final netlist, from three random starts and from all ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 20 12 20
+
+   * - Run
+     - Cycles
+     - Resets
+     - Records
+     - Lost
+     - wake_worst
+   * - reset_random
+     - 309,010
+     - 1
+     - 72 + 1,216
+     - 0
+     - 1
+   * - reset_beats
+     - 527,818
+     - 12
+     - 104 + 0
+     - 0
+     - 1
+
+Resets are counted after the first one. The twelve bench runs take 17.0 s of simulation on RTL, within the bench's limit of 40 s, and twelve is the most that sign-off accepts.
+
+Random start
+~~~~~~~~~~~~
+
+The bench is built with `--x-initial unique`, so `+verilator+rand+reset+2` fills every variable that has no initial value. The bench may not reach inside the design (the sign-off design check refuses a hierarchical reference), so the fill is the only way to seed the banks. The bench checks at 1 ns that m_axis_tdata, a register without reset, is not all zeros. Gate-level runs add their own fill after the run's plusargs, and it takes precedence over ours.
+
+We measured the fill once on a traced copy of the bench, with seeds 11 and 12 against all zeros and all ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - State
+     - Bits
+     - Start under the fill
+   * - Flip-flops after Yosys proc
+     - 5,165
+     - 4,813 are random. 352 stay zero: the output registers of history_port (read_data, read_data_valid) and mac_lane (result, result_job, result_valid, result_high, tap_high, tap_previous), which the top connects to slices of packed arrays.
+   * - Register file, of the above
+     - 1,280
+     - All random, with a different value in every entry.
+   * - History and sum banks
+     - 6 x 65,536
+     - Random, but Verilator draws one 64-bit word for each bank and repeats it at every address.
+
+Two faults made by hand in a scratch copy of the RTL show what the fill adds. A sum update that adds on the first release of a window passes reset_random from zeros and fails it with the fill. A refill that keeps history from before the channel's start passes fast_input from zeros and fails it with the fill.
+
+The RTL assertions are guarded by the registered reset, which is still random at the first edge. One of them (start_while_busy in rms_engine) fired there on the random state in reset_beats. The bench therefore turns assertions off until the first edge has passed.
 
 Assertions in the RTL
 ---------------------

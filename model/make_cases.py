@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES_DIR = ROOT / "tests" / "cases"
 
 FRAME_GAP = 198         # beat 0 gap for one frame every 200 cycles
+RESET_SEGMENT = 200     # frames between resets, so that the records of frame 127 get out
 NO_TONE = 0xFFFFFFFF
 META_LINES = 11
 
@@ -232,6 +233,92 @@ def case_resets():
     return stream.items, meta(period=0)
 
 
+def case_reset_random():
+    # The bench starts from random registers and banks, so both sum banks and every
+    # history word in use are read before the block has written them.
+    signal = mixture(11, 1300)
+    position = iter(range(len(signal)))
+    stream = Stream()
+    stream.frame(signal[next(position)], gap=0)
+    for n in range(1025):
+        stream.frame(signal[next(position)], mark=n in (512, 1024))
+
+    # reset alone once the readout of window 1 has ended
+    stream.reset(0, 1, 60000)
+
+    # first packet offered in the first cycle after the reset, and dropped
+    stream.frame(signal[next(position)], gap=0)
+    for n in range(RESET_SEGMENT):
+        stream.frame(signal[next(position)])
+    return stream.items, meta(period=0)
+
+
+def case_reset_beats():
+    signal = mixture(12, 3000)
+    position = iter(range(len(signal)))
+    stream = Stream()
+
+    def frames(count, gap=None):
+        for n in range(count):
+            stream.frame(signal[next(position)], gap=gap if n == 0 else None)
+
+    def frame_beats():
+        return bm.frame_beats(signal[next(position)])
+
+    def config_beats():
+        return bm.config_beats(0x00, LOUD)
+
+    stream.frame(signal[next(position)], gap=0)
+    frames(RESET_SEGMENT)
+
+    # FRAME BEATS
+    first, second = frame_beats()
+    stream.items += [bm.Reset(1, 1, FRAME_GAP), first, second]
+    frames(RESET_SEGMENT, gap=0)
+
+    first, second = frame_beats()
+    stream.items += [first._replace(gap=FRAME_GAP), bm.Reset(1, 1, 0), second]
+    frames(RESET_SEGMENT, gap=0)
+
+    first, second = frame_beats()
+    stream.items += [first._replace(gap=FRAME_GAP), bm.Reset(2, 1, 0), second]
+    frames(RESET_SEGMENT, gap=0)
+
+    first, second = frame_beats()
+    stream.items += [bm.Reset(2, 1, FRAME_GAP), first, second]
+    frames(RESET_SEGMENT, gap=0)
+
+    # Frames back to back fill the input queue, so that the mode 3 reset finds a beat waiting.
+    for n in range(40):
+        stream.frame(signal[next(position)], gap=0)
+    first, second = frame_beats()
+    stream.items += [bm.Reset(3, 1, 0), first, second]
+    frames(RESET_SEGMENT, gap=0)
+
+    # CONFIGURATION BEATS
+    # Mask 0 and loud taps change every record, so a packet that was cut short
+    # by the reset and still took effect cannot pass unseen.
+    for position_in_packet in range(5):
+        beats = config_beats()
+        before = [beat._replace(gap=0) for beat in beats[:position_in_packet]]
+        after = [beat._replace(gap=0) for beat in beats[position_in_packet:]]
+        if before:
+            before[0] = before[0]._replace(gap=FRAME_GAP)
+        stream.items += before + [bm.Reset(1, 1, 0 if before else FRAME_GAP)] + after
+        frames(RESET_SEGMENT, gap=0)
+
+    beats = [beat._replace(gap=0) for beat in config_beats()]
+    beats[0] = beats[0]._replace(gap=FRAME_GAP)
+    stream.items += beats[:2] + [bm.Reset(2, 1, 0)] + beats[2:]
+    frames(RESET_SEGMENT, gap=0)
+
+    # configuration packet right after the reset
+    beats = [beat._replace(gap=0) for beat in config_beats()]
+    stream.items += [bm.Reset(0, 1, FRAME_GAP)] + beats
+    frames(RESET_SEGMENT, gap=0)
+    return stream.items, meta(period=0)
+
+
 def case_mask_drain():
     # Window 0 keeps two channels only, because the testbench drains one
     # record every 1,000 cycles here and eight channels would need 608,000.
@@ -329,6 +416,8 @@ CASES = {
     "fast_input": case_fast_input,
     "malformed": case_malformed,
     "window_numbers": case_window_numbers,
+    "reset_random": case_reset_random,
+    "reset_beats": case_reset_beats,
 }
 
 

@@ -34,6 +34,8 @@ module burdekin_tb;
   string test_name = "workload";
   string case_dir = "tests/cases";
   int unsigned seed = 1;
+  int first_reset = INITIAL_RESET_CYCLES;
+  int start_fill = 0;                         // +verilator+rand+reset value, 2 for a random start
 
   // DUT PORTS
   logic clk = 1'b0;
@@ -84,6 +86,7 @@ module burdekin_tb;
   bit stall_case = 1'b0;
   bit drain_case = 1'b0;
   bit resets_case = 1'b0;
+  bit lossless_resets = 1'b0;                 // every record must arrive before the next reset
 
   // RUN STATE
   longint cycle = 0;
@@ -114,6 +117,7 @@ module burdekin_tb;
   int reset_offered = 0;
   int reset_taken = 0;
   int reset_idle = 0;
+  int reset_waiting = 0;                      // resets with a beat waiting on s_axis_tready
   longint last_take_cycle = -1_000_000;
   int stall_state = 0;                        // 0 before, 1 during, 2 after
   longint stall_start = 0;
@@ -276,7 +280,7 @@ module burdekin_tb;
       end
       gap_total += longint'(stimulus[i][95:80]);
       if (kind == KIND_RESET) begin
-        if (stimulus[i][15:0] == 0 || stimulus[i][71:68] > 2)
+        if (stimulus[i][15:0] == 0 || stimulus[i][71:68] > 3)
           fail($sformatf("stimulus item %0d is a bad reset (%h)", i, stimulus[i]));
         reset_items++;
         reset_total += longint'(stimulus[i][15:0]);
@@ -356,6 +360,8 @@ module burdekin_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("first_reset=%d", first_reset));
+    void'($value$plusargs("verilator+rand+reset+%d", start_fill));
     random_state = seed * 32'h9E37_79B9 ^ 32'h2545_F491;
     if (random_state == 0) random_state = 32'h1;
 
@@ -365,6 +371,8 @@ module burdekin_tb;
     stall_case = test_name == "ready_stall";
     drain_case = test_name == "mask_drain";
     resets_case = test_name == "resets";
+    lossless_resets = test_name == "reset_random" || test_name == "reset_beats";
+    if (first_reset < 1) fail($sformatf("+first_reset=%0d is below one cycle", first_reset));
 
     restart_tracking();
     load_case();
@@ -373,11 +381,22 @@ module burdekin_tb;
     hold_limit = MISSING_TIMEOUT;
     if (stall_case) hold_limit += STALL_CYCLES;
     if (drain_case) hold_limit += DRAIN_INTERVAL * longint'(expected_count[0] + expected_count[1]);
-    watchdog_limit = longint'(INITIAL_RESET_CYCLES + READY_TIMEOUT) + gap_total + reset_total + 4 * longint'(beat_count)
+    watchdog_limit = longint'(first_reset + READY_TIMEOUT) + gap_total + reset_total + 4 * longint'(beat_count)
                      + FRAME_CYCLES * longint'(frame_total) + READOUT_ALLOWANCE + hold_limit;
-    $display("BENCH test=%s items=%0d frames=%0d resets=%0d records=%0d+%0d seed=%0d period_ns=%0.6f",
+    $display("BENCH test=%s items=%0d frames=%0d resets=%0d records=%0d+%0d seed=%0d first_reset=%0d period_ns=%0.6f",
              test_name, item_count, frame_total, reset_items, expected_count[0], expected_count[1],
-             seed, period_ns);
+             seed, first_reset, period_ns);
+  end
+
+  // RANDOM START
+  // The fill comes from Verilator (+verilator+rand+reset+2), since the bench may not reach into
+  // the design. m_axis_tdata is a register without reset, so all zeros there means no fill.
+  initial begin
+    #1;
+    if (start_fill == 2) begin
+      $display("BENCH random start: m_axis_tdata %h before the first reset", m_axis_tdata);
+      if (m_axis_tdata == '0) fail("random start asked for, but m_axis_tdata is all zeros before the first reset");
+    end
   end
 
   // RESULT READY POLICY
@@ -474,6 +493,8 @@ module burdekin_tb;
         else reset_idle++;
         for (int t = 0; t < 2; t++)
           while (next_expected[t] < expected_count[t] && expected_segment[t][next_expected[t]] <= segment) begin
+            if (lossless_resets)
+              fail($sformatf("reset %0d came before a record of its segment: %s", reset_edges - 1, first_missing()));
             next_expected[t]++;
             lost[t]++;
           end
@@ -580,9 +601,13 @@ module burdekin_tb;
   initial begin
     int index;
     bit held;
-    @(negedge clk);
+    // The RTL's checks are guarded by the registered reset, which is itself random
+    // until the first edge has sampled rst_n, so they are held off over that edge.
+    $assertoff;
     rst_n = 1'b0;
-    repeat (INITIAL_RESET_CYCLES) @(negedge clk);
+    @(negedge clk);
+    $asserton;
+    repeat (first_reset - 1) @(negedge clk);
     rst_n = 1'b1;
     for (int waited = 0; !s_axis_tready; waited++) begin
       if (waited >= READY_TIMEOUT) fail("s_axis_tready not high after the initial reset");
@@ -612,6 +637,17 @@ module burdekin_tb;
         mode = int'(item[71:68]);
         if (mode != 0 && (index + 1 >= item_count || stimulus[index + 1][79:72] != KIND_BEAT))
           fail($sformatf("reset item %0d of mode %0d is not followed by a beat", index, mode));
+        if (mode == 3) begin
+          longint since;
+          since = cycle;
+          while (s_axis_tready) begin
+            @(negedge clk);
+            if (cycle - since > hold_limit)
+              fail($sformatf("s_axis_tready never low for the mode-3 reset of item %0d", index));
+          end
+          offer(stimulus[index + 1]);
+          reset_waiting++;
+        end
         rst_n = 1'b0;
         if (mode == 1) offer(stimulus[index + 1]);
         @(negedge clk);
@@ -619,8 +655,9 @@ module burdekin_tb;
           if (!in_transfer) fail($sformatf("beat %0d offered with the mode-1 reset was not taken at the reset edge", index + 1));
           s_axis_tvalid = 1'b0;
         end
+        if (mode == 3 && in_transfer) fail($sformatf("beat %0d waiting on s_axis_tready was taken at the reset edge", index + 1));
         restart_tracking();
-        if (mode == 2) begin
+        if (mode >= 2) begin
           offer(stimulus[index + 1]);
           held = 1'b1;
         end
@@ -649,6 +686,9 @@ module burdekin_tb;
       if (reset_offered == 0 || reset_taken == 0 || reset_idle == 0)
         fail("some reset situation never happened");
     end
+    if (lossless_resets)
+      $display("BENCH reset cases: %0d resets after the first, %0d of them with a beat waiting on s_axis_tready",
+               reset_edges - 1, reset_waiting);
     halt_on_error();
     if (stall_case) begin
       if (stall_state != 2) fail("the result stall never started or never ended");
