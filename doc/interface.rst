@@ -38,12 +38,12 @@ Sample frame
 
 A frame holds one sample of each channel in two beats. Samples are 16-bit two's complement.
 
-====  ==========================  ===============  ==========================================
-Beat  s_axis_tdata                s_axis_tlast     s_axis_tuser
-====  ==========================  ===============  ==========================================
-0     channel i in bits 16i+15:16i, i = 0..3 (voltages)   0   bit 0: window start; bit 1: 0
-1     channel 4+i in bits 16i+15:16i (currents)         1   ignored
-====  ==========================  ===============  ==========================================
+====  ==================================================  ============  ===================================
+Beat  s_axis_tdata                                        s_axis_tlast  s_axis_tuser
+====  ==================================================  ============  ===================================
+0     channel i in bits 16i+15:16i, i = 0..3 (voltages)   0             bit 0: window start; bit 1: 0
+1     channel 4+i in bits 16i+15:16i (currents)           1             ignored
+====  ==================================================  ============  ===================================
 
 Frames are numbered from 0, the first frame taken after reset. The hub offers one frame every 200 cycles. The block takes frames at that rate indefinitely without deasserting `s_axis_tready`. A faster hub is throttled by `s_axis_tready`, never by loss of data.
 
@@ -52,15 +52,15 @@ Configuration packet
 
 A configuration packet has five beats and sets the pending tap set and channel mask.
 
-====  ==============================================  ============
-Beat  s_axis_tdata                                    s_axis_tlast
-====  ==============================================  ============
+====  ====================================================================  ============
+Beat  s_axis_tdata                                                          s_axis_tlast
+====  ====================================================================  ============
 0     bits 7:0: channel mask (bit i enables channel i); bits 63:8 ignored   0
-1     tap h[j] in bits 16j+15:16j, j = 0..3           0
-2     tap h[4+j] in bits 16j+15:16j                   0
-3     tap h[8+j] in bits 16j+15:16j                   0
-4     tap h[12+j] in bits 16j+15:16j                  1
-====  ==============================================  ============
+1     tap h[j] in bits 16j+15:16j, j = 0..3                                 0
+2     tap h[4+j] in bits 16j+15:16j                                         0
+3     tap h[8+j] in bits 16j+15:16j                                         0
+4     tap h[12+j] in bits 16j+15:16j                                        1
+====  ====================================================================  ============
 
 Taps are the low-pass taps, signed Q1.15. The block does not check them. A filter bank with unity DC gain needs taps that sum to 32768, and the band mapping of the specification assumes an orthogonal pair. The high-pass taps are formed inside the block.
 
@@ -86,13 +86,13 @@ Result stream
 
 Every record is one beat with `m_axis_tlast` high. `m_axis_tuser` gives its type.
 
-===========  ====================================================
+===================  ====================================================
 m_axis_tuser Record
-===========  ====================================================
-0            Band-0 sample
-1            RMS value of one band of one channel
-2, 3         Never sent
-===========  ====================================================
+===================  ====================================================
+0                    Band-0 sample
+1                    RMS value of one band of one channel
+2, 3                 Never sent
+===================  ====================================================
 
 ==============  ===================================  ===================================
 m_axis_tdata    Band-0 sample (type 0)               RMS value (type 1)

@@ -89,13 +89,13 @@ Data path
 Memories
 ~~~~~~~~
 
-==================  ==================================================================  ===========
-Bank                Contents                                                            Words used
-==================  ==================================================================  ===========
-History 0 to 3      channels 2b and 2b+1: 78 parent nodes each (levels 0 to 6), 6 words  936 of 1024
+==================  ======================================================================  ===========
+Bank                Contents                                                                Words used
+==================  ======================================================================  ===========
+History 0 to 3      channels 2b and 2b+1: 78 parent nodes each (levels 0 to 6), 6 words     936 of 1024
                     per node, 18 samples of 20 bits, three per word
-Sum 0 and 1         the 64-bit band sums of one window, by window parity                 608 of 1024
-==================  ==================================================================  ===========
+Sum 0 and 1         the 64-bit band sums of one window, by window parity                    608 of 1024
+==================  ======================================================================  ===========
 
 History address: (channel mod 2) x 468 + node x 6 + slot / 3, where node is the parent's index in level order (level 0: 0; level L, frequency f: base(L) + f, with base = 1, 3, 6, 11, 21, 40 for L = 1 to 6) and slot = (sample index) mod 18. Sample slot s of a word takes bits 20(s mod 3)+19 : 20(s mod 3), written with the bank's bit mask. Sum address: channel x 128 + band.
 
@@ -140,6 +140,53 @@ One clock, `clk`, at 9.765625 ns in functional mode (`func`, `scan_en` low). In 
 
 Port budgets (func): the sample stream has 3.9 ns of input and output delay because the hub abuts the block; the result stream 4.4 ns, because it passes the hub's write arbiter; `rst_n` 4.9 ns of input delay. Uncertainty is 0.3 ns for setup and 50 ps for hold, with 5% on-chip variation, at the slow corner (1.08 V, 125 C) and the fast corner.
 
+Clock tree
+~~~~~~~~~~
+
+`clk` drives one tree of sg13g2_buf_16, at least 19 buffers deep from the pin to a register, with single buffers added on some branches near their loads or beyond a bank. The six banks' clock pins are held off the tree while it is built and then join the nearest leaf that has room. We measured the tree on the final layout (build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb) with sign-off's extraction of the full run (build/signoff/full/parasitics), in func mode with propagated clocks and one corner per session, using scripts/clock_paths.tcl. The arrivals below are nominal, without derates.
+
+==========================  ==========================  ==========================
+Clock arrival (ns)          Slow corner                 Fast corner
+==========================  ==========================  ==========================
+5,634 registers             2.492 to 3.117, mean 2.785  1.114 to 1.430, mean 1.241
+Spread                      0.625                       0.316
+History banks 0 to 3        2.923, 2.946, 2.922, 3.009  1.337, 1.311, 1.336, 1.384
+Sum banks 0 and 1           2.634, 2.682                1.179, 1.202
+==========================  ==========================  ==========================
+
+Sign-off reports the same spread and mean. The project's skew check reads 0.620 ns at slow, because it times every corner on the typical extraction and with the kit's own Liberty release.
+
+The table gives the worst path of each class. Launch, capture and skew (capture minus launch) are as timed, with the 5% derates on the late and early side, and CRPR is the common path pessimism given back. Nominal skew leaves the derates out. Data is the delay from the launch clock pin to the endpoint.
+
+===================================  =====  ======  =======  ======  =======  =====  =====  =====
+Path class (worst path)              Check  Launch  Capture  Skew    Nominal  CRPR   Data   Slack
+===================================  =====  ======  =======  ======  =======  =====  =====  =====
+Register-file row to operand         slow   2.863   2.748    -0.115  +0.166   0      6.103  2.865
+Read select to operand               slow   2.913   2.728    -0.185  +0.097   0.053  8.544  0.443
+Coefficient store to tap             slow   3.121   2.649    -0.472  -0.184   0.053  7.110  1.595
+Tap select to tap (block's worst)    slow   3.049   2.879    -0.170  +0.127   0.155  9.076  0.031
+History bank 0 read                  slow   3.069   2.821    -0.249  +0.046   0.152  8.282  0.729
+History bank 3 read                  slow   3.159   2.749    -0.410  -0.115   0.121  8.378  0.439
+Sum bank 0 read                      slow   2.765   2.386    -0.379  -0.122   0.154  8.460  0.432
+Register-file row to operand, hold   fast   1.155   1.425    +0.270  +0.141   0      0.390  0.169
+History bank 2 write, hold           fast   1.274   1.403    +0.129  -0.005   0.068  0.551  0.092
+History bank 3 write, hold           fast   1.246   1.453    +0.207  +0.072   0.054  0.605  0.121
+===================================  =====  ======  =======  ======  =======  =====  =====  =====
+
+The skew costs slack in these places:
+
+- History bank 3 and sum bank 0 are clocked late. Their reads have the thinnest read slack of all banks, and their clocks come 0.115 and 0.122 ns after the worst capture register's. Bank 3 is clocked after 51 of its 60 capture registers (median 0.107 ns) and at most 1 ps before the others.
+- The same late clocks cost write hold at fast. History banks 0, 1 and 3 are clocked a median 0.149, 0.126 and 0.179 ns after the registers that drive their inputs (116, 103 and 133 of 133 inputs), and the hold buffers on the banks' inputs make this up.
+- On the lane paths the loss comes from the derates on unshared branches, not from nominal skew. The block's worst setup path (lane 3's `tap_high` through the coefficient store into `tap[15]`) has +0.127 ns of nominal skew, but the derates add 0.145 ns to its launch and take 0.151 ns from its capture, and CRPR gives back only 0.155 ns, because the two branches part at the second level of the tree. The read-select paths into the operand registers get back only 0.053 ns and lose 0.229 ns.
+- At fast, 76 of the 80 operand registers are clocked after their register-file row (median 0.103 ns), which costs read hold.
+
+The skew helps in a few places that do not need it:
+
+- The late history bank clocks give the write paths of banks 0 and 1 a median 0.28 and 0.30 ns at slow, where write setup slack is already 2.8 to 5.9 ns in every bank.
+- History bank 0 is clocked 0.046 ns before its worst capture register.
+
+At slow, 39 of the 80 operand registers are clocked before their row (by up to 0.316 ns), which is harmless against 2.865 ns of read slack. The banks would be better clocked about 0.2 ns before the registers around them, which helps both their read setup and their write hold and spends only write setup slack.
+
 Floorplan
 ---------
 
@@ -150,4 +197,19 @@ The die is a 1.6:1 rectangle sized for 53% starting utilization. The six banks t
 - Sum banks 0 and 1 stand in the south-west and south-east corners, pins facing north. Between them, next to the stream pins, lie the sample input, the band accumulator, the RMS engine and the result output.
 - Pins: the streams, `clk` and `rst_n` on the south edge in the hub's order (integration notes), scan ports on the west edge.
 - Signals use Metal1 to Metal5. The banks block Metal1 to Metal4, so only Metal5 crosses them.
-- The grid is Metal1 rails joined by via stacks to vertical TopMetal1 straps (6 um every 75.6 um), which are also the block's supply pins. Metal5 carries straps only over the banks: in the rest of the core, the grid generator could not stack the rails' vias past Metal5 straps. Each bank's macro grid puts a pair of Metal5 straps inside its VDD! stub band (64 of its 68 VDD! pins on Metal4 reach only 38.8 um from the pin edge) and more across its array. VDD!, VDDARRAY! and VSS! have their own global connections. TopMetal2 belongs to the chip and carries nothing of the block.
+
+Power grid
+~~~~~~~~~~
+
+The grid is Metal1 rails joined by via stacks to vertical TopMetal1 straps (6 um every 75.6 um), which are also the block's supply pins. The chip's TopMetal2 straps cross them and feed the block at every crossing. TopMetal2 belongs to the chip and carries nothing of the block. VDD!, VDDARRAY! and VSS! have their own global connections.
+
+Metal5 carries straps only over the banks. A bank's supply pins are vertical Metal4 bars, and horizontal Metal5 straps (2 um wide, 40 um pitch) are what crosses them and reaches TopMetal1. Each bank's macro grid puts a pair of these straps inside its VDD! stub band (64 of its 68 VDD! pins on Metal4 reach only 38.8 um from the pin edge) and more across its array.
+
+The rest of the core has no Metal5 straps, because they would carry almost no current and would take tracks where Metal5 is busiest. The figures come from sign-off's IR analysis of the full run and from the routed wires of the final layout (build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb):
+
+- Metal5 runs horizontally like the rails, so a core strap could only run beside them. A rail already reaches a TopMetal1 stack within 37.8 um, and the static IR analysis at the workload's 61.7 mW finds a worst drop of 1.14 mV on VDD (0.095%) and 0.88 mV on VSS, about 30 times below the 3% limit.
+- The engine band holds 1.07 m of the block's 1.60 m of routed Metal5, which is 37% of its Metal5 track length. A vertical cut at x = 800 um crosses 756 signal wires on its 1,079 tracks (70%), and cuts at 868, 1,361 and 1,853 um cross 686, 506 and 450. The south logic between the sum banks and history banks 2 and 3 uses 35% of its track length and 218 to 234 of its 503 tracks at the same cuts.
+- Over the banks Metal5 carries less than 900 um of signal wire and at most 5 of 801 tracks at cuts about 20 um apart, because few nets cross a bank from east to west.
+- A 2 um strap with its 0.24 um spacing blocks 6 or 7 tracks, so a pair every 40 um takes about 13 of every 95 tracks (14%). The busiest cut of the engine band would then use 81% of the tracks left.
+
+Straps at that pitch would still fit by track count, but they would cost 14% of the engine band's main horizontal layer to lower a drop that is already far inside its limit. The grid generator also fails to stack the rails' vias past Metal5 straps in the core (PDN-0179), which is why the flow cannot simply add them.
