@@ -172,9 +172,33 @@ foreach iterm $::sram_clock_pins {
   if {$best eq ""} {
     error "Clock: no leaf has room for [$iterm getName]"
   }
-  $iterm connect $best
+
+  # On its leaf a bank was clocked about 0.12 ns after the registers that capture its read data, and up to 0.18 ns
+  # after the registers that write it, which then needed hold buffers. It joins the net one buffer above the leaf
+  # where that net has room, so that its clock comes one buffer delay earlier.
+  set target $best
+  foreach driver [$best getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    foreach input [[$driver getInst] getITerms] {
+      set parent [$input getNet]
+      if {![$input isInputSignal] || $parent eq "NULL"} {
+        continue
+      }
+      set fanout 0
+      foreach load [$parent getITerms] {
+        incr fanout [$load isInputSignal]
+      }
+      if {$fanout < 8} {
+        set target $parent
+      }
+    }
+  }
+  $iterm connect $target
   dict incr leaves $best
-  puts [format "Clock: %s on %s, %.0f um from its buffer" [$iterm getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "Clock: %s on %s, %.0f um from the buffer of %s" [$iterm getName] [$target getName] \
+    [expr {$best_distance / double($dbu)}] [$best getName]]
 }
 
 # CONSTRAINTS AGAINST THE TREE

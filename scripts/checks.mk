@@ -6,7 +6,7 @@ CHECK_FINAL_RESULTS ?= build/flow/results/ihp-sg13g2/burdekin/eco
 PYTHON_EXE ?= python3
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: check-scan-shift check-scan-shift-final check-xprop check-outline check-topmetal2 check-clock-skew checks-placed checks-final own-checks
+.PHONY: check-scan-shift check-scan-shift-final check-xprop check-outline check-topmetal2 check-clock-skew clock-paths checks-placed checks-final own-checks
 
 # SCAN SHIFT
 check-scan-shift: place
@@ -27,12 +27,22 @@ check-outline: check-floorplan
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_FINAL_RESULTS)/6_final.gds
 
-# Sign-off's nominal extraction of the final database, from the whole run that make signoff makes first. The
-# flow's own 6_final.spef of the ECO variant misses the nets that the ECO renamed to sign-off's names.
-CLOCK_SKEW_SPEF ?= build/signoff/full/parasitics/typ_1p20V_25C.spef
+# Sign-off's extraction of the final database at each corner, from the whole run that make signoff makes first.
+CLOCK_SKEW_PARASITICS ?= build/signoff/full/parasitics
 check-clock-skew:
-	python3 scripts/clock_skew.py --odb $(CHECK_FINAL_RESULTS)/6_final.odb --parasitics $(CLOCK_SKEW_SPEF) \
+	python3 scripts/clock_skew.py --odb $(CHECK_FINAL_RESULTS)/6_final.odb --parasitics $(CLOCK_SKEW_PARASITICS) \
 	  --work $(CHECKS_BUILD)/clock_skew --threads $(CHECK_THREADS)
+
+# Launch and capture latencies of the worst register-file, tap and bank paths, one corner a session.
+CLOCK_PATHS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist
+clock-paths:
+	mkdir -p $(CHECKS_BUILD)/clock_paths
+	ODB=$(CHECK_FINAL_RESULTS)/6_final.odb PARASITICS=$(CLOCK_SKEW_PARASITICS)/slow_1p08V_125C.spef \
+	  LIBERTY="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(CLOCK_PATHS_SRAM)_slow_1p08V_125C.lib" \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_paths.tcl > $(CHECKS_BUILD)/clock_paths/slow.log
+	ODB=$(CHECK_FINAL_RESULTS)/6_final.odb PARASITICS=$(CLOCK_SKEW_PARASITICS)/fast_1p32V_m40C.spef \
+	  LIBERTY="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CLOCK_PATHS_SRAM)_fast_1p32V_m55C.lib" \
+	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/clock_paths.tcl > $(CHECKS_BUILD)/clock_paths/fast.log
 
 checks-placed: check-scan-shift check-xprop check-outline
 checks-final: check-scan-shift-final check-topmetal2 check-clock-skew

@@ -22,15 +22,22 @@ ROOT = os.path.dirname(HERE)
 def libraries(corner):
     cells, sram = CORNERS[corner]
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    return [os.path.join(kit, "sg13g2_stdcell", "lib", f"sg13g2_stdcell_{cells}.lib"),
+    return [os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lib", f"sg13g2_stdcell_{cells}.lib"),
             os.path.join(kit, "sg13g2_sram", "lib", f"{SRAM}_{sram}.lib")]
+
+
+def parasitics(args, corner):
+    """the corner's SPEF from sign-off's parasitics folder, or 'placement'"""
+    if args.parasitics == "placement":
+        return "placement"
+    return os.path.join(args.parasitics, f"{CORNERS[corner][0]}.spef")
 
 
 def run_session(args, corner, mode):
     report = os.path.join(args.work, f"{corner}_{mode}.csv")
     log = os.path.join(args.work, f"{corner}_{mode}.log")
     env = dict(os.environ, ODB=os.path.abspath(args.odb), LIBERTY=" ".join(libraries(corner)),
-               SDC=f"constraints/burdekin_{mode}.sdc", PARASITICS=args.parasitics, REPORT=report, SRAM=SRAM)
+               SDC=f"constraints/burdekin_{mode}.sdc", PARASITICS=parasitics(args, corner), REPORT=report, SRAM=SRAM)
     with open(log, "w") as output:
         subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads),
                         os.path.join(HERE, "clock_skew.tcl")], cwd=ROOT, env=env, stdout=output,
@@ -52,12 +59,14 @@ def run_session(args, corner, mode):
 def main():
     parser = argparse.ArgumentParser(description="Clock arrival, skew and slew at every corner and mode.")
     parser.add_argument("--odb", required=True, help="database with a built clock tree")
-    parser.add_argument("--parasitics", required=True, help="SPEF of the routed design, or 'placement' to estimate")
+    parser.add_argument("--parasitics", required=True,
+                        help="sign-off's parasitics folder of the routed design (one SPEF a corner), or 'placement'")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
 
-    for path in [args.odb] + ([] if args.parasitics == "placement" else [args.parasitics]):
+    spefs = [] if args.parasitics == "placement" else [parasitics(args, corner) for corner in CORNERS]
+    for path in [args.odb] + spefs:
         if not os.path.exists(path):
             sys.exit(f"FAIL {path} does not exist")
     if args.parasitics != "placement":

@@ -16,7 +16,14 @@ if {$::env(PARASITICS) eq "placement"} {
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
 } else {
-  # Sign-off writes its SPEF with '|' as the divider, and the database's names hold plain slashes.
+  # Sign-off writes its SPEF with '|' as the divider, and with plain slashes where the tree builder escapes them
+  # in the database's names. This session takes the same names, and writes nothing.
+  set block [ord::get_db_block]
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regsub -all {\\/} [$object getName] / plain]} {
+      $object rename $plain
+    }
+  }
   sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $::env(PARASITICS)] 1]
   read_spef $::env(PARASITICS)
   sta::set_path_divider /
