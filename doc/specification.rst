@@ -143,7 +143,7 @@ Port budgets (func): the sample stream has 3.9 ns of input and output delay beca
 Clock tree
 ~~~~~~~~~~
 
-`clk` drives one tree of sg13g2_buf_16, at least 19 buffers deep from the pin to a register, with single buffers added on some branches near their loads or beyond a bank. The six banks' clock pins are held off the tree while it is built and then join the nearest leaf that has room. We measured the tree on the final layout (build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb) with sign-off's extraction of the full run (build/signoff/full/parasitics), in func mode with propagated clocks and one corner per session, using scripts/clock_paths.tcl. The arrivals below are nominal, without derates.
+`clk` drives one tree of sg13g2_buf_16, at least 19 buffers deep from the pin to a register, with single buffers added on some branches near their loads or beyond a bank. The six banks' clock pins are held off the tree while it is built. Each then joins the net one buffer above the nearest leaf that has room, so that a bank is clocked about one buffer delay ahead of the registers around it. We measured the tree on the final layout (build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb) with sign-off's extraction of the full run (build/signoff/full/parasitics), in func mode with propagated clocks and one corner per session, using scripts/clock_paths.tcl. The arrivals below are nominal, without derates.
 
 ==========================  ==========================  ==========================
 Clock arrival (ns)          Slow corner                 Fast corner
@@ -194,6 +194,7 @@ The die is a 1.6:1 rectangle sized for 53% starting utilization. The six banks t
 
 - History banks 0 and 1 stand flush with the north core edge with their pins facing south. Banks 2 and 3 stand below the engine band, mirrored so that their pins face north. The banks of a row are 200 um apart, and no cells stand in the channel between banks 2 and 3: that channel carries most nets between the south logic and the engine band, and at 100 um global routing overflowed at both its ends.
 - The engine band, about 450 um high between the two history rows, holds the register file and the lanes at its centre, in a placement region, and each bank's capture registers along its pin edge. Channels along every bank's pin edge are kept clear of other cells.
+- The region steers global placement only and is released before legalization. Kept through the later steps, it raised the hold buffers at the clock tree from 213 to 533 and stopped the legalization there on a register-file row-clock buffer that the tree builder places outside the group (DPL-0036). Layouts with the lanes on both sides of the register file shortened its read by 2.2 ns of slack at global route, but lengthened the paths of every unit that talks to all lanes, so the lanes stay together east of the register file (run record "Engine cluster").
 - Sum banks 0 and 1 stand in the south-west and south-east corners, pins facing north. Between them, next to the stream pins, lie the sample input, the band accumulator, the RMS engine and the result output.
 - Pins: the streams, `clk` and `rst_n` on the south edge in the hub's order (integration notes), scan ports on the west edge.
 - Signals use Metal1 to Metal5. The banks block Metal1 to Metal4, so only Metal5 crosses them.
