@@ -23,13 +23,13 @@ with_output_to_variable annotation {
 puts $annotation
 set missing 0
 foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} {
+  set driver [string trim $line]
+  if {$driver eq "" || [string match Found* $driver]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins $name]]
+  set net [get_nets -quiet -of_objects [get_pins $driver]]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
-    puts "Unannotated: $name"
+    puts "Unannotated: $driver"
     incr missing
   }
 }
