@@ -3,7 +3,7 @@ Integration notes
 
 burdekin is a hard macro that abuts the acquisition hub on its south edge and shares the hub's 102.4 MHz clock. These notes give what chip integration needs beyond the interface note (Interface of burdekin): pins, supplies, clocking, reset, scan, power and the hand-off views.
 
-Unless a line names another run, every figure comes from the whole sign-off run of the final database at commit 51e0aa5 (run record "Second pass: wire RC, register-file read, ECO", section "Final database"). That database is build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb. The figures will be refreshed from the release run.
+Unless a line names another run, every figure comes from the release run at commit 7c8065b (run record "Third pass and release run", section "Release run"), which built the layout with `make signoff` from a clean checkout and signed it off. Its final database is build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb, and its views were written from that database by `make views` (see "Hand-off views").
 
 Outline
 -------
@@ -23,7 +23,7 @@ All stream pins, `clk` and `rst_n` are on the south edge, in the hub's order fro
 
 The sample stream lies in the west half and the result stream in the east half, centred on `clk` at x = 1358.40 um. South pins are Metal2 shapes of 0.30 x 2.00 um at a pitch of 5.76 um, from x = 960.96 to 1761.60 um. The scan ports are on the west edge, from south to north `scan_en`, then `scan_in[i]` and `scan_out[i]` for i = 0 to 7. They are Metal3 shapes of 2.00 x 0.30 um at a pitch of 10.08 um, from y = 764.82 to 926.10 um. Every pin shape touches the die edge.
 
-The table below is the output of `scripts/pin_table.tcl` on the final database, unchanged. It lists the south edge from west to east and then the west edge from south to north. Positions are the centres of the pin shapes, in um from the die's lower-left corner. To rebuild it from another database:
+The table below is the output of `scripts/pin_table.tcl` on the release database, unchanged. It lists the south edge from west to east and then the west edge from south to north. Positions are the centres of the pin shapes, in um from the die's lower-left corner. To rebuild it from another database:
 
 ::
 
@@ -223,8 +223,8 @@ The static IR limit is 3% of the supply per rail, 36 mV at 1.2 V. Sign-off holds
 ====  ========  =========  =================================
 Rail  Drop (%)  Drop (mV)  Worst point (um)
 ====  ========  =========  =================================
-VDD   0.095     1.14       (464.9, 800.9), a clock buffer
-VSS   0.073     0.88       (956.4, 548.5), a clock buffer
+VDD   0.098     1.17       (464.9, 800.9), a clock buffer
+VSS   0.074     0.89       (947.8, 548.1), an antenna diode
 ====  ========  =========  =================================
 
 The block draws about 51 mA on average at the sustained workload (61.7 mW at 1.2 V, see "Power"). If the chip holds 3% for the whole path from its supply pads to the cells, the block takes about 0.1% of it, which leaves 2.9% to the chip's grid. Dynamic drop was not analysed.
@@ -242,12 +242,14 @@ The table gives the clock arrival at the block's clock pins, counted from the `c
 =========  ===============  =========  ===============  ==============  ===============
 Corner     Registers (ns)   Mean (ns)  SRAMs (ns)       Reference (ns)  Liberty (ns)
 =========  ===============  =========  ===============  ==============  ===============
-slow       2.514 to 3.144   2.811      2.658 to 3.034   2.785           2.262 to 2.886
-typical    1.616 to 2.048   1.806      1.710 to 1.980   1.786           1.478 to 1.907
-fast       1.129 to 1.448   1.258      1.196 to 1.402   1.241           1.040 to 1.366
+slow       2.488 to 3.149   2.784      2.514 to 2.967   2.784           2.255 to 2.916
+typical    1.594 to 2.043   1.785      1.613 to 1.903   1.785           1.471 to 1.921
+fast       1.110 to 1.436   1.239      1.124 to 1.344   1.239           1.044 to 1.371
 =========  ===============  =========  ===============  ==============  ===============
 
-The Liberty models read 0.1 to 0.25 ns low, because 1,002 drivers stay unannotated when they are written (Release notes of burdekin 1.0, section "Open items"). `make check-clock-skew` reads the nominal extraction at every corner and gives 2.461 to 3.082 ns at slow. Sign-off reads a register skew of 0.625 ns at slow and a worst clock-pin slew of 101 ps at typical.
+The tree walk's mean equals sign-off's reference to the picosecond at every corner. The Liberty models read lower than the tree walk by 0.233 ns at slow, 0.123 ns at typical and 0.066 ns at fast, by the same amount at both ends. Every driver of the tree is annotated in the models, and the difference is the clock's driving cell. The functional constraints drive `clk` from a sg13g2_buf_4, whose delay and slower edge on the port net are counted in the arrivals above. The models are written without a driving cell, so they carry the block's own tree alone. With the models' constraints in place of the functional ones, the same tree walk gives 2.255 to 2.916 ns at slow, the slow model's figures. The top adds the delay of its own driver of `clk` to the models' insertion delay.
+
+`make check-clock-skew` of the release run's own checks reads the same extractions and prints 2.488 to 3.150 ns at slow and a worst clock-pin slew of 148 ps at slow, 105 ps at typical and 81 ps at fast. Sign-off reads the same register skew at slow (0.662 ns) and the same worst clock-pin slew at typical (105 ps, limit 150 ps).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -268,9 +270,9 @@ Ports                         Input (ns)  Output (ns)  Modes
 
 The minimum external delay is 0 ns on every port. Inputs are driven by sg13g2_buf_4 and outputs carry 10 fF. Uncertainty is 0.3 ns for setup and 50 ps for hold.
 
-The budgets hold on the chip only if the hub's stream registers are clocked together with the block's registers. The chip's tree must therefore reach the `clk` pin earlier than the hub's registers by the block's insertion delay (2.785 ns at slow, 1.786 ns at typical, 1.241 ns at fast). A tree that balances the `clk` pin itself against the hub puts the block's registers 2.8 ns late at slow, so every input needs that much more hold from the hub and every output loses that much setup. The Liberty models carry the insertion delay for this balancing, with the low reading noted above. The hand-off SDC of each mode gives every port delay a register clock pin as its reference (`-reference_pin`), so it times the same budgets on its own.
+The budgets hold on the chip only if the hub's stream registers are clocked together with the block's registers. The chip's tree must therefore reach the `clk` pin earlier than the hub's registers by the block's insertion delay (2.784 ns at slow, 1.785 ns at typical, 1.239 ns at fast). A tree that balances the `clk` pin itself against the hub puts the block's registers 2.8 ns late at slow, so every input needs that much more hold from the hub and every output loses that much setup. The Liberty models carry the insertion delay for this balancing, without the delay of the chip's driver of `clk` (see "Insertion delay"). The hand-off SDC of each mode gives every port delay a register clock pin as its reference (`-reference_pin`), so it times the same budgets on its own.
 
-The registers at the ports arrive at most 0.331 ns after the mean at slow (`u_sample_input/s_axis_tready`, at 3.117 ns), 0.241 ns at typical and 0.189 ns at fast, within sign-off's limit of 0.5 ns. At the boundary, output setup has at least +2.663 ns of slack at slow and output hold at least +0.113 ns at fast.
+The registers at the ports arrive at most 0.365 ns after the mean at slow (`u_sample_input/s_axis_tready`, at 3.149 ns), 0.258 ns at typical and 0.197 ns at fast, within sign-off's limit of 0.5 ns. At the boundary, output setup has at least +2.393 ns of slack at slow (`scan_out[4]`) and output hold at least +0.113 ns at fast (`m_axis_tdata[18]`).
 
 Reset
 -----
@@ -302,28 +304,28 @@ Chain  Input        Output        Flip-flops
 7      scan_in[7]   scan_out[7]   704
 =====  ===========  ============  ===========
 
-The lengths were traced for these notes with scripts/scan_shift.py on the final database, the check that `make check-scan-shift-final` runs, which also shifted a stream through every chain in order. The chains are stitched by placement, so the RTL ties `scan_out` low and only the netlist carries them. Their order is in the netlist view. No scan DEF or test-pattern model is delivered.
+The lengths were traced in the final netlist by the scan shift check of the release run's own checks (scripts/scan_shift.py, run by `make check-scan-shift-final`), which also shifted a stream through every chain in order. The chains are stitched by placement, so the RTL ties `scan_out` low and only the netlist carries them. Their order is in the netlist view. No scan DEF or test-pattern model is delivered.
 
 - In functional mode `scan_en` must be held low. Sign-off times that mode with `scan_en` at 0, and the final netlist was proven equal to the RTL with `scan_en` at 0.
-- In shift `scan_en` is high and `clk` runs at 40 ns (25 MHz). Every flop then loads its scan input and every clock gate is open. Setup slack is +26.797 ns at slow and hold slack +0.079 ns at fast.
+- In shift `scan_en` is high and `clk` runs at 40 ns (25 MHz). Every flop then loads its scan input and every clock gate is open. Setup slack is +26.528 ns at slow and hold slack +0.036 ns at fast.
 - Neither mode times `scan_en` while it changes, so the turn from shift to capture is not checked inside the block. The Liberty models carry setup and hold arcs for `scan_en`, and the top must time it. No capture mode is signed off.
 
 Power
 -----
 
-At the sustained workload the block takes 61.69 mW at the typical corner (1.2 V, 25 C) in functional mode. The activity is that of sign-off's power check: the toggles of every pin in a zero-delay simulation of the final netlist running bench test `workload` (one frame every 200 cycles, 4.46 ms), with all 198,446 pins annotated. Glitch power is left out, and no other corner was computed.
+At the sustained workload the block takes 61.74 mW at the typical corner (1.2 V, 25 C) in functional mode. The activity is that of sign-off's power check: the toggles of every pin in a zero-delay simulation of the final netlist running bench test `workload` (one frame every 200 cycles, 4.46 ms), with all 198,457 pins annotated. Glitch power is left out, and no other corner was computed.
 
 =====================  ==========
 Group                  Power (mW)
 =====================  ==========
-Clock tree             27.93
+Clock tree             27.96
 Registers              21.37
-Combinational logic    10.84
+Combinational logic    10.86
 SRAM banks             1.55
-Total                  61.69
+Total                  61.74
 =====================  ==========
 
-Of the total, 42.92 mW is internal power, 18.75 mW switching power and 0.019 mW leakage.
+Of the total, 42.94 mW is internal power, 18.78 mW switching power and 0.019 mW leakage.
 
 Latency and throughput
 ----------------------
@@ -335,7 +337,7 @@ Latency and throughput
 Hand-off views
 --------------
 
-`make views` writes the views of the final database into build/views and checks them with views/check_views.py (Hand-off views). For these notes the check was repeated on build/views, whose GDS is the one of the sign-off run: 11 files checked, no failure.
+`make views` writes the views of the final database into build/views and checks them with views/check_views.py (Hand-off views). The views of the release database were written at commit e2dc3be, which changes only the views' scripts, and pass the check (11 files checked, no failure). In each Liberty session every driver with a load has its parasitics, and the 396 drivers without parasitics drive nothing. For these notes the check was repeated on build/views with the same result.
 
 =================================  ======================================  =================================  ====================================================
 File                               Corner                                  Mode                               Content
@@ -354,3 +356,18 @@ burdekin_shift.sdc                 typical (reference pin)                 shift
 =================================  ======================================  =================================  ====================================================
 
 Each timing model is written with its own corner alone loaded and from constraints without a driving cell on the clock, so its arcs are the block's own. The SRAM's fast library is characterised at -55 C, the only fast corner the kit ships for it. The abstract carries no antenna values, so the top must protect the nets that cross the block's edge.
+
+Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+`make compare-views` sets each model against OpenROAD's timing of the routed database at the same corner (Hand-off views, section "Model against block timing"). With the constraints the models were written from, setup and hold agree within 1 ps and the clock-to-output is at most 49 ps late. Against the functional constraints the models are optimistic, because they carry neither the 5% OCV derate nor the driving cell on `clk`. The table gives the largest difference of model minus block per corner against the functional constraints, in ns (build/views/compare/summary.txt):
+
+=======  ========================  ========================  ========================  ===========================
+Corner   Setup                     Hold                      Clock-to-output, max      Clock-to-output, min
+=======  ========================  ========================  ========================  ===========================
+slow     -0.154 (`s_axis_tlast`)   -0.439 (`rst_n`)          -0.476 (`s_axis_tready`)  -0.073 (`m_axis_tdata[57]`)
+typical  -0.098 (`s_axis_tlast`)   -0.253 (`s_axis_tvalid`)  -0.277 (`s_axis_tready`)  +0.026 (`s_axis_tready`)
+fast     -0.065 (`m_axis_tready`)  -0.155 (`rst_n`)          -0.169 (`s_axis_tready`)  +0.034 (`s_axis_tready`)
+=======  ========================  ========================  ========================  ===========================
+
+The top must add its own on-chip variation margin to the models' arcs. A hold margin of 0.45 ns at slow, 0.26 ns at typical and 0.16 ns at fast covers the largest differences seen here.

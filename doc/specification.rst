@@ -143,49 +143,70 @@ Port budgets (func): the sample stream has 3.9 ns of input and output delay beca
 Clock tree
 ~~~~~~~~~~
 
-`clk` drives one tree of sg13g2_buf_16, at least 19 buffers deep from the pin to a register, with single buffers added on some branches near their loads or beyond a bank. The six banks' clock pins are held off the tree while it is built. Each then joins the net one buffer above the nearest leaf that has room, so that a bank is clocked about one buffer delay ahead of the registers around it. We measured the tree on the final layout (build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb) with sign-off's extraction of the full run (build/signoff/full/parasitics), in func mode with propagated clocks and one corner per session, using scripts/clock_paths.tcl. The arrivals below are nominal, without derates.
+`clk` drives one tree of sg13g2_buf_16, at least 19 cells deep from the pin to a register, with single buffers added on some branches near their loads or beyond a bank. The six banks' clock pins are held off the tree while it is built. Each then joins the net one buffer above the nearest leaf that has room, which brings its clock about one buffer delay earlier than on the leaf. In the release run every bank found room there.
+
+We measured the tree of the release run at commit 7c8065b (run record "Third pass and release run", section "Release run") on its final layout (build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb) with sign-off's extraction (build/signoff/full/parasitics), in func mode with propagated clocks and one corner per session, using scripts/clock_paths.tcl. The arrivals below are nominal, without derates.
 
 ==========================  ==========================  ==========================
 Clock arrival (ns)          Slow corner                 Fast corner
 ==========================  ==========================  ==========================
-5,634 registers             2.492 to 3.117, mean 2.785  1.114 to 1.430, mean 1.241
-Spread                      0.625                       0.316
-History banks 0 to 3        2.923, 2.946, 2.922, 3.009  1.337, 1.311, 1.336, 1.384
-Sum banks 0 and 1           2.634, 2.682                1.179, 1.202
+5,634 registers             2.488 to 3.149, mean 2.784  1.110 to 1.436, mean 1.239
+Spread                      0.662                       0.327
+History banks 0 to 3        2.786, 2.967, 2.786, 2.904  1.275, 1.323, 1.274, 1.344
+Sum banks 0 and 1           2.514, 2.549                1.124, 1.144
 ==========================  ==========================  ==========================
 
-Sign-off reports the same spread and mean. The project's skew check reads 0.620 ns at slow, because it times every corner on the typical extraction and with the kit's own Liberty release.
+Sign-off reports the same spread (clock_skew_ns 0.662) and the same mean arrivals (2.784 ns at slow, 1.239 ns at fast). The project's skew check (make check-clock-skew) agrees within 1 ps, with 0.662 ns at slow and 0.327 ns at fast, and places the banks between 2.514 and 2.967 ns at slow. It read 0.620 ns at slow in the earlier run because it then timed every corner on the typical extraction with the kit's own Liberty release. It now reads each corner's own extraction with the flow's Liberty, as this measurement does.
 
 The table gives the worst path of each class. Launch, capture and skew (capture minus launch) are as timed, with the 5% derates on the late and early side, and CRPR is the common path pessimism given back. Nominal skew leaves the derates out. Data is the delay from the launch clock pin to the endpoint.
 
-===================================  =====  ======  =======  ======  =======  =====  =====  =====
-Path class (worst path)              Check  Launch  Capture  Skew    Nominal  CRPR   Data   Slack
-===================================  =====  ======  =======  ======  =======  =====  =====  =====
-Register-file row to operand         slow   2.863   2.748    -0.115  +0.166   0      6.103  2.865
-Read select to operand               slow   2.913   2.728    -0.185  +0.097   0.053  8.544  0.443
-Coefficient store to tap             slow   3.121   2.649    -0.472  -0.184   0.053  7.110  1.595
-Tap select to tap (block's worst)    slow   3.049   2.879    -0.170  +0.127   0.155  9.076  0.031
-History bank 0 read                  slow   3.069   2.821    -0.249  +0.046   0.152  8.282  0.729
-History bank 3 read                  slow   3.159   2.749    -0.410  -0.115   0.121  8.378  0.439
-Sum bank 0 read                      slow   2.765   2.386    -0.379  -0.122   0.154  8.460  0.432
-Register-file row to operand, hold   fast   1.155   1.425    +0.270  +0.141   0      0.390  0.169
-History bank 2 write, hold           fast   1.274   1.403    +0.129  -0.005   0.068  0.551  0.092
-History bank 3 write, hold           fast   1.246   1.453    +0.207  +0.072   0.054  0.605  0.121
-===================================  =====  ======  =======  ======  =======  =====  =====  =====
+===========================================  =====  ======  =======  ======  =======  =====  =====  =====
+Path class (worst path)                      Check  Launch  Capture  Skew    Nominal  CRPR   Data   Slack
+===========================================  =====  ======  =======  ======  =======  =====  =====  =====
+Register-file row to operand                 slow   2.857   2.764    -0.093  +0.189   0      6.105  2.880
+Read select to operand                       slow   3.026   2.755    -0.271  +0.018   0.053  8.485  0.417
+Coefficient store to tap                     slow   3.136   2.869    -0.267  +0.033   0.053  7.136  1.771
+Tap select to tap (block's worst)            slow   3.020   2.869    -0.151  +0.144   0.154  9.024  0.101
+History bank 1 read                          slow   3.115   2.762    -0.353  -0.059   0.235  8.010  0.991
+History bank 3 read                          slow   3.049   2.734    -0.315  -0.026   0.121  8.302  0.608
+Sum bank 0 read                              slow   2.640   2.374    -0.266  -0.015   0.153  8.600  0.376
+Register-file row to operand, hold           fast   1.116   1.391    +0.275  +0.150   0      0.463  0.240
+History bank 1 write, hold                   fast   1.140   1.389    +0.249  +0.123   0.053  0.670  0.050
+History bank 3 write, hold (block's worst)   fast   1.118   1.411    +0.292  +0.166   0.023  0.632  0.036
+===========================================  =====  ======  =======  ======  =======  =====  =====  =====
 
-The skew costs slack in these places:
+Against the registers that capture their read data, four banks are now clocked early and two late, at slow:
 
-- History bank 3 and sum bank 0 are clocked late. Their reads have the thinnest read slack of all banks, and their clocks come 0.115 and 0.122 ns after the worst capture register's. Bank 3 is clocked after 51 of its 60 capture registers (median 0.107 ns) and at most 1 ps before the others.
-- The same late clocks cost write hold at fast. History banks 0, 1 and 3 are clocked a median 0.149, 0.126 and 0.179 ns after the registers that drive their inputs (116, 103 and 133 of 133 inputs), and the hold buffers on the banks' inputs make this up.
-- On the lane paths the loss comes from the derates on unshared branches, not from nominal skew. The block's worst setup path (lane 3's `tap_high` through the coefficient store into `tap[15]`) has +0.127 ns of nominal skew, but the derates add 0.145 ns to its launch and take 0.151 ns from its capture, and CRPR gives back only 0.155 ns, because the two branches part at the second level of the tree. The read-select paths into the operand registers get back only 0.053 ns and lose 0.229 ns.
-- At fast, 76 of the 80 operand registers are clocked after their register-file row (median 0.103 ns), which costs read hold.
+- History banks 0 and 2 are clocked before all 60 and 57 of their 60 capture registers (median 0.148 and 0.156 ns), and sum banks 0 and 1 before 63 and 64 of their 64 (median 0.115 and 0.136 ns).
+- History bank 1 is clocked after all 60 of its capture registers (median 0.054 ns). Its clock pin had 154 ps of slew on the net it joined, so the ECO gave it a sg13g2_buf_4 of its own (eco_clock_027391), and the bank is 22 cells deep against 20 for the other history banks. It is clocked 0.021 ns later than in the earlier run.
+- History bank 3 is clocked after 38 of its 60 capture registers, with a median lag of 0.017 ns, where the earlier run had it after 51 of them with a median lag of 0.107 ns.
 
-The skew helps in a few places that do not need it:
+Against the registers that write them at slow, the sum banks are clocked before every one of their 77 writers (median 0.146 and 0.101 ns), and history bank 2 before 72 of its 133 (median 0.092 ns). History banks 0, 1 and 3 are still clocked after most of their writers. At fast they trail by a median 0.093, 0.146 and 0.150 ns (79, 130 and 132 of 133 inputs), where the earlier run gave 0.149, 0.126 and 0.179 ns (116, 103 and 133).
 
-- The late history bank clocks give the write paths of banks 0 and 1 a median 0.28 and 0.30 ns at slow, where write setup slack is already 2.8 to 5.9 ns in every bank.
-- History bank 0 is clocked 0.046 ns before its worst capture register.
+The earlier figures are those of the run at commit 51e0aa5, on its own final database and extraction, in which every bank sat on its nearest leaf.
 
-At slow, 39 of the 80 operand registers are clocked before their row (by up to 0.316 ns), which is harmless against 2.865 ns of read slack. The banks would be better clocked about 0.2 ns before the registers around them, which helps both their read setup and their write hold and spends only write setup slack.
+==================================================  ====================  ====================
+Bank figure                                         Run at 51e0aa5        Release run
+==================================================  ====================  ====================
+History banks 0 to 3, arrival at slow (ns)          2.923, 2.946,         2.786, 2.967,
+                                                    2.922, 3.009          2.786, 2.904
+Sum banks 0 and 1, arrival at slow (ns)             2.634, 2.682          2.514, 2.549
+History bank 0, read setup slack at slow (ns)       0.729                 0.896
+History bank 3, read setup slack at slow (ns)       0.439                 0.608
+Sum bank 0, read setup slack at slow (ns)           0.432                 0.376
+History bank 2, write hold slack at fast (ns)       0.092                 0.093
+History bank 3, write hold slack at fast (ns)       0.121                 0.036
+Write setup slack at slow, all banks (ns)           2.8 to 5.9            2.720 to 6.053
+==================================================  ====================  ====================
+
+Read setup slack rose where a bank now leads its capture registers. History bank 0 gained 0.167 ns and bank 3 0.169 ns. Sum bank 0 lost 0.056 ns although its worst nominal skew improved from -0.122 to -0.015 ns, because its worst read path is 0.140 ns longer. Write hold slack did not improve. History bank 3 fell from 0.121 to 0.036 ns at fast, on `u_result_writeback/child_address[2]` into A_ADDR[2] with +0.166 ns of nominal skew. This is the block's worst hold path, and sign-off's hold slack is the same 0.036 ns. The write hold slack of history banks 0 to 3 ends at 0.036 to 0.093 ns, with the hold buffers on the banks' inputs making up the late clocks.
+
+The skew costs slack in other places too:
+
+- On the lane paths the loss comes from the derates on unshared branches, not from nominal skew. The block's worst setup path (0.101 ns, as in sign-off) runs from lane 3's `tap_high` through the coefficient store into `tap[15]`. It has +0.144 ns of nominal skew, but the derates add 0.144 ns to its launch and take 0.151 ns from its capture, and CRPR gives back only 0.154 ns, because the two branches part at the second level of the tree. The read-select paths into the operand registers get back only 0.053 ns and lose 0.236 ns.
+- At fast, 75 of the 80 operand registers are clocked after their register-file row (median 0.098 ns), which costs read hold.
+
+At slow, 36 of the 80 operand registers are clocked before their row (by up to 0.357 ns), which is harmless against 2.880 ns of read slack. The read setup of history bank 1 and the write hold of history banks 0, 1 and 3 would gain most from an earlier bank clock.
 
 Floorplan
 ---------

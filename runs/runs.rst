@@ -132,3 +132,57 @@ Every run below was made at LANES = 4 on the full design, with 8 threads. Timing
      - 0 (DRC, main and extra decks)
      - 0.957
      - closure.rst
+   * - engine cluster, band 550 (4 threads)
+     - global route, stopped
+     - +0.138 at placement
+     - 0.00 at placement
+     - not reached
+     - not converging
+     - not run
+     - not read
+     - cluster.rst
+   * - engine cluster, band 450 (4 threads)
+     - global route
+     - -0.116
+     - -0.18
+     - +0.079 fast
+     - 0
+     - not run
+     - 0.953
+     - cluster.rst
+   * - region kept through legalization (4 threads)
+     - clock tree, failed (DPL-0036)
+     - -0.230 at placement
+     - not read
+     - not reached
+     - not reached
+     - not run
+     - not read
+     - cluster.rst
+   * - release run, global route
+     - global route
+     - +0.004
+     - 0.00
+     - +0.083 fast
+     - 0
+     - not run
+     - 0.953
+     - release.rst
+   * - release run, routed, flow's final report
+     - detailed route, fill, GDS
+     - -0.054
+     - -0.05
+     - +0.035 fast
+     - 0
+     - 0 (router)
+     - 0.954
+     - release.rst
+   * - release run, ECO rounds 1 and 2, whole sign-off
+     - ECO, GDS, sign-off (SIGNOFF PASS)
+     - +0.101 (sign-off)
+     - 0.00
+     - +0.036 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 0.958
+     - release.rst

@@ -72,7 +72,7 @@ The check's own test is `tests/test_check_views.py`. It writes a small, consiste
 | slow Liberty with no arc on `rst_n` | `rst_n` has no setup and hold arcs from `clk` |
 | no typical SPEF | the check stops before parsing |
 
-The views of the current final database (`build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb`) fail the annotation check. Each of the three Liberty sessions reports 1,002 unannotated and 64 partially unannotated drivers. Their nets are register-file clock nets renamed by the ECO (`clknet_2_0_0_u_register_file/gen_row[0].row_clock`), whose names contain the hierarchy divider and are not found again when the SPEF is read back. The models are therefore timed without the wire load of those nets. Every other item of the check passes on these views.
+The views of the release database pass the check with no failure. That database is `build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb` of the release run at commit 7c8065b (run record "Third pass and release run", section "Release run"), and its views were written by `make views` at commit e2dc3be, which changes only the views' scripts. Each of the three Liberty sessions reports 396 drivers without parasitics and none partly annotated, and none of the 396 drives a load (they are the tree's dummy loads and the banks' unused outputs).
 
 ## Model against block timing
 
@@ -86,19 +86,19 @@ The quantities are taken at the pins and without clock uncertainty:
 
 The constant outputs have neither an arc nor a path. The script fails if a port has one without the other, or if a path report does not give back the SDC's uncertainty.
 
-The figures come from the views of the current final database, built with `make views VIEW_DIR=build/h_views/v1` and compared with `make compare-views VIEW_DIR=build/h_views/v1`. They share that database's missing clock parasitics on both sides. The largest difference of model minus STA is given per corner, in ns:
+The figures come from the views of the release database, built with `make views` and compared with `make compare-views` in `build/views`. Both sides are fully annotated. The largest difference of model minus STA is given per corner, in ns:
 
 | Corner | STA SDC | Setup | Hold | Clock-to-output, max | Clock-to-output, min |
 |---|---|---|---|---|---|
-| slow | func | -0.167 (`s_axis_tlast`) | -0.433 (`rst_n`) | -0.473 (`s_axis_tready`) | -0.070 (`m_axis_tdata[56]`) |
-| typical | func | -0.105 (`s_axis_tlast`) | -0.251 (`rst_n`) | -0.275 (`s_axis_tready`) | +0.028 (`s_axis_tready`) |
-| fast | func | -0.069 (`s_axis_tlast`) | -0.153 (`rst_n`) | -0.169 (`s_axis_tready`) | +0.035 (`s_axis_tready`) |
-| slow | views | -0.001 | +0.001 | +0.049 (`m_axis_tlast`) | +0.050 (`m_axis_tlast`) |
+| slow | func | -0.154 (`s_axis_tlast`) | -0.439 (`rst_n`) | -0.476 (`s_axis_tready`) | -0.073 (`m_axis_tdata[57]`) |
+| typical | func | -0.098 (`s_axis_tlast`) | -0.253 (`s_axis_tvalid`) | -0.277 (`s_axis_tready`) | +0.026 (`s_axis_tready`) |
+| fast | func | -0.065 (`m_axis_tready`) | -0.155 (`rst_n`) | -0.169 (`s_axis_tready`) | +0.034 (`s_axis_tready`) |
+| slow | views | +0.001 | -0.001 | +0.049 (`m_axis_tlast`) | +0.049 (`m_axis_tlast`) |
 | typical | views | -0.001 | +0.001 | +0.031 (`m_axis_tlast`) | +0.031 (`m_axis_tlast`) |
-| fast | views | +0.001 | -0.001 | +0.020 (`m_axis_tvalid`) | +0.021 (`m_axis_tlast`) |
+| fast | views | +0.001 | -0.001 | +0.020 (`m_axis_tlast`) | +0.020 (`m_axis_tlast`) |
 
-With the constraints they were written from, the models reproduce the block's setup and hold within 1 ps. Their clock-to-output is up to 50 ps late, because the port net is a lumped load on the output buffer in the model and a distributed one in the block.
+With the constraints they were written from, the models reproduce the block's setup and hold within 1 ps. Their clock-to-output is up to 49 ps late, because the port net is a lumped load on the output buffer in the model and a distributed one in the block.
 
-Against the func SDC the models are optimistic. At the slow corner the hold of `rst_n` is 433 ps short, and 386 ps of that is the capture clock's latency (3.272 ns against 2.886 ns). The func SDC's late derate of 1.05 and the slow edge that its `sg13g2_buf_4` driving cell gives `clk` both lengthen the latency, and the model carries neither. The setup of `s_axis_tlast` is 167 ps short, mostly from its data delay (0.413 ns against 0.149 ns), which holds the driving cell charging the port net's 138 fF. The clock-to-output of `s_axis_tready` is 473 ps short (5.040 ns against 4.524 ns with the views SDC). Its launch latency and its output buffer, which drives a 183 fF port net, are both derated and see the slower clock edge.
+Against the func SDC the models are optimistic. At the slow corner the hold of `rst_n` is 439 ps short, and 391 ps of that is the capture clock's latency (3.307 ns against 2.916 ns). The func SDC's late derate of 1.05 and the slow edge that its `sg13g2_buf_4` driving cell gives `clk` both lengthen the latency, and the model carries neither. The setup of `s_axis_tlast` is 154 ps short, mostly from its data delay (0.392 ns against 0.137 ns), which holds the driving cell charging the port net's 145 fF. The clock-to-output of `s_axis_tready` is 476 ps short (5.052 ns against 4.532 ns with the views SDC). Its launch latency and its output buffer, a `sg13g2_buf_1` that drives a 198 fF port net, are both derated and see the slower clock edge.
 
 The top must therefore add its own on-chip variation margin to the block's arcs. A hold margin of 0.45 ns at the slow corner, 0.26 ns at typical and 0.16 ns at fast covers the largest difference seen here.
