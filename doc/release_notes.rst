@@ -1,7 +1,7 @@
 Release notes of burdekin 1.0
 =============================
 
-burdekin is the eight-channel wavelet-packet supraharmonic analyzer of the power-quality recorder, delivered as a hard macro in IHP SG13G2 that runs at 102.4 MHz on the acquisition hub's clock. Release 1.0 is the four-lane build (LANES = 4) with the RTL frozen at commit 8ce4cfd ("RTL: pair lanes' high flags as constants, scheduler issue level kept binary").
+burdekin is the eight-channel wavelet-packet supraharmonic analyzer of the power-quality recorder, delivered as a hard macro in IHP SG13G2 that runs at 102.4 MHz on the acquisition hub's clock. Release 1.0 is the four-lane build (LANES = 4) with the RTL frozen at commit 8ce4cfd ("RTL: pair lanes' high flags as constants, scheduler issue level kept binary"). The release commit is 3eb7519. Its build and sign-off inputs are those of commit 7c8065b, where the release run was made, and the commits between change only documents and the views' scripts.
 
 Every figure in these notes comes from the release run at commit 7c8065b (run record "Third pass and release run", section "Release run"), unless a line names another run. That run is `make signoff` from a clean checkout: the flow from the RTL through both ECO rounds to the final database, the whole sign-off and the project's own checks. The views were then written from its final database by `make views` and `make compare-views` at commit e2dc3be, which changes only the views' scripts.
 
