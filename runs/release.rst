@@ -191,6 +191,6 @@ The sustained workload still reads 200 cycles per frame with no back-pressure (b
 
 Hold is the thinner margin now: +0.036 ns at the fast corner, on `u_result_writeback/child_address[2]` into history bank 3's `A_ADDR[2]`, where the bank is still clocked after most of the registers that write it. The own check's worst clock pin at slow is 148 ps, against the 150 ps that the tree is built to.
 
-An earlier clean run of commit 8693af7 ended "SIGNOFF FAIL burdekin: 27 passed; failed: electrical" only because signoff/pending still listed the capacitance row ("nothing fails under the pending row ... remove the row"), and its clock check failed with 734 clock-tree drivers without parasitics, because that version of the check read sign-off's SPEF against the database's restored names. The row was removed, and the clock checks now take sign-off's names in their sessions.
+An earlier clean run of commit 8693af7 (before the bank clock change, 131 min 35 s) reached setup +0.048 ns and hold +0.076 ns, and ended "SIGNOFF FAIL burdekin: 27 passed; failed: electrical" only because signoff/pending still listed the capacitance row ("nothing fails under the pending row ... remove the row"), and its clock check failed with 734 clock-tree drivers without parasitics, because that version of the check read sign-off's SPEF against the database's restored names. The row was removed, and the clock checks now take sign-off's names in their sessions.
 
 Not run: `signoff run --release` (the release bars). The views were written from the final database afterwards by `make views` and `make compare-views` at commit e2dc3be, which changes only the views' scripts, and pass views/check_views.py.

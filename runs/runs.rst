@@ -159,6 +159,15 @@ Every run below was made at LANES = 4 on the full design, with 8 threads. Timing
      - not run
      - not read
      - cluster.rst
+   * - clean run at commit 8693af7, whole sign-off
+     - ECO, GDS, sign-off (SIGNOFF FAIL: stale pending row; own clock check failed)
+     - +0.048 (sign-off)
+     - 0.00
+     - +0.076 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 0.958
+     - release.rst
    * - release run, global route
      - global route
      - +0.004
