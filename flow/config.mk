@@ -60,6 +60,11 @@ export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
 # CLOCK TREE
-# Liberty allows a fanout of 8 on every net, the tree included.
+# Liberty allows a fanout of 8 on every net, the tree included. The tree builder gives the 105 clock gates a
+# tree of their own, and by default clusters them four at a time over up to 1,569 um, so gates far apart shared
+# a branch and their registers spread over 1.9 ns at slow. Clusters of 8 within 100 um, as for registers,
+# halved that spread at the clock tree. CTS_ARGS replaces the flow's own arguments, so all of them stand here.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 -sink_clustering_size 8 \
+                  -macro_clustering_size 8 -macro_clustering_max_diameter 100

@@ -204,6 +204,12 @@ foreach iterm $::sram_clock_pins {
 source [file join [file dirname [info script]] check_bank_clocks.tcl]
 check_bank_clocks
 
+# PORT REGISTERS
+source [file join [file dirname [info script]] port_clocks.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_port_clocks $block 0.15 200
+
 # SCAN INPUTS
 # A scan input has no minimum input delay, counted from a register at the mean clock arrival, and its chain may
 # start at a flop clocked 0.2 ns later at the fast corner, far from the port. The first run with the new clock gates

@@ -89,14 +89,14 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
 # CLOCK PIN SLEW
-# Sign-off holds clock pins to 150 ps at the typical corner, which is not loaded here. A pin within 150 ps at the
-# slow corner is within it at the typical one too, so each pin over it gets a buffer of its own beside it. Such a pin
-# hangs far out on a net of the tree that routing stretched.
+# Clock pins are held to 150 ps at every corner, and the slow corner, loaded here, is the worst. Each pin over
+# 140 ps gets a buffer of its own beside it, because the reroute after this round moved one pin from 149 to 154 ps.
+# Such a pin hangs far out on a net of the tree that routing stretched.
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffers 0
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
-  if {$slew <= 0.150} {
+  if {$slew <= 0.140} {
     continue
   }
   set net [get_nets -of_objects $pin]

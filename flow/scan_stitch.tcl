@@ -48,6 +48,16 @@ foreach inst $flops {
   }
 }
 
+# The first and last flop of a chain are port registers, which sign-off holds near the mean clock arrival of
+# the port registers. Behind a clock gate they were clocked up to 1.0 ns after it, so both come from the free tree.
+set clock_net [[$block findBTerm clk] getNet]
+set gated {}
+foreach inst $flops {
+  if {[[$inst findITerm CLK] getNet] ne $clock_net} {
+    dict set gated $inst 1
+  }
+}
+
 # CHAIN ORDER
 # Flops are taken in a serpentine through bands 40 um high, and the sequence is cut into equal chains.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -69,10 +79,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $ordered $start [expr {$start + $length - 1}]]
   incr start $length
 
-  set last [expr {[llength $members] - 1}]
-  for {set index $last} {$index >= 0 && [dict exists $no_end [lindex $members $index]]} {incr index -1} {}
-  if {$index < 0} {
-    error "Scan: chain $chain has no flop that may end it"
+  set index 0
+  while {$index < [llength $members] && [dict exists $gated [lindex $members $index]]} {
+    incr index
+  }
+  if {$index == [llength $members]} {
+    error "Scan: chain $chain has no flop on the free clock to start it"
+  }
+  set head [lindex $members $index]
+  set members [linsert [lreplace $members $index $index] 0 $head]
+
+  set index [expr {[llength $members] - 1}]
+  while {$index > 0 && ([dict exists $no_end [lindex $members $index]] || [dict exists $gated [lindex $members $index]])} {
+    incr index -1
+  }
+  if {$index == 0} {
+    error "Scan: chain $chain has no flop on the free clock that may end it"
   }
   set end [lindex $members $index]
   set members [lreplace $members $index $index]
@@ -105,5 +127,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tied
     }
   }
-  puts "Scan: chain $chain, [llength $members] flops, ends on [$end getName]"
+  puts "Scan: chain $chain, [llength $members] flops, starts on [$head getName], ends on [$end getName]"
 }

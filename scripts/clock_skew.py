@@ -98,11 +98,10 @@ def main():
                 count, names = figures[word]
                 if count:
                     failures.append(f"{label}: {count} {problem}, such as {names}")
-            if corner == "typical":
-                print(f"{'':15} worst tree pin {tree[2]}, worst clock pin {clock[2]}")
-                if clock[1] > SLEW_LIMIT_NS:
-                    failures.append(f"{label}: clock pin slew {clock[1] * 1000:.0f} ps at {clock[2]} exceeds "
-                                    f"{SLEW_LIMIT_NS * 1000:.0f} ps")
+            print(f"{'':15} worst tree pin {tree[2]}, worst clock pin {clock[2]}")
+            if clock[1] > SLEW_LIMIT_NS:
+                failures.append(f"{label}: clock pin slew {clock[1] * 1000:.0f} ps at {clock[2]} exceeds "
+                                f"{SLEW_LIMIT_NS * 1000:.0f} ps")
 
     for failure in failures:
         print(f"FAIL {failure}")
