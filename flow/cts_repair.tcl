@@ -204,12 +204,6 @@ foreach iterm $::sram_clock_pins {
 source [file join [file dirname [info script]] check_bank_clocks.tcl]
 check_bank_clocks
 
-# PORT REGISTERS
-source [file join [file dirname [info script]] port_clocks.tcl]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-balance_port_clocks $block 0.15 200
-
 # SCAN INPUTS
 # A scan input has no minimum input delay, counted from a register at the mean clock arrival, and its chain may
 # start at a flop clocked 0.2 ns later at the fast corner, far from the port. The first run with the new clock gates
@@ -250,6 +244,14 @@ foreach bterm [$block getBTerms] {
   incr delay_cells
 }
 puts "Scan: $delay_cells chain heads behind a delay cell"
+
+# PORT REGISTERS
+# This step times the tree, and insert_buffer stops with EST-0104 on nets that were reconnected after an
+# estimate, so it comes after the last inserted buffer.
+source [file join [file dirname [info script]] port_clocks.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+balance_port_clocks $block 0.15 300
 
 # CONSTRAINTS AGAINST THE TREE
 # The port budgets count from the registers' mean clock arrival, known only now, so the SDC is read again.

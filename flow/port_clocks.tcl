@@ -68,8 +68,8 @@ proc clock_arrival {iterm} {
 # PORT REGISTERS ON TIME
 # The port budgets count from the port registers' mean clock arrival, and sign-off holds each port register
 # within 0.5 ns of that mean. Leaves behind a bank or a long branch arrive up to 0.6 ns late at the slow corner,
-# so a free port register that is far from the mean moves to the nearby tree net whose loads are clocked
-# nearest the mean. Gated registers stay on their gate.
+# and some leaves 0.3 ns early. A late free register moves to the latest nearby tree net that is not late, and an
+# early register, gated or free, gets buffers in front of its clock pin until it is near the mean.
 proc balance_port_clocks {block tolerance reach} {
   set root [[$block findBTerm clk] getNet]
   set dbu [$block getDbUnitsPerMicron]
@@ -115,38 +115,37 @@ proc balance_port_clocks {block tolerance reach} {
   }
   set mean [expr {$sum / [llength $registers]}]
 
+  # LATE REGISTERS
   set moved 0
-  set gated {}
   foreach inst $registers {
     set clock [$inst findITerm CLK]
     set arrival [clock_arrival $clock]
-    set offset [expr {abs($arrival - $mean)}]
-    if {$offset <= $tolerance} {
-      continue
-    }
     set leaf [$clock getNet]
-    if {![dict exists $nets $leaf]} {
-      lappend gated [format "%s %+.3f" [$inst getName] [expr {$arrival - $mean}]]
+    if {$arrival - $mean <= $tolerance || ![dict exists $nets $leaf] || [lindex [dict get $nets $leaf] 1] < 2} {
       continue
     }
-    if {[lindex [dict get $nets $leaf] 1] < 2} {
-      continue
-    }
+    # Where the whole region of the tree is late, the search reaches twice as far, to a net higher up the tree.
     set box [$clock getBBox]
     set best ""
-    set best_offset $offset
-    dict for {net entry} $nets {
-      lassign $entry expected fanout driver
-      set distance [expr {abs([$driver xCenter] - [$box xCenter]) + abs([$driver yCenter] - [$box yCenter])}]
-      if {$fanout >= 8 || $distance > $reach * $dbu} {
-        continue
+    foreach limit [list $reach [expr {2 * $reach}]] {
+      dict for {net entry} $nets {
+        lassign $entry expected fanout driver
+        set distance [expr {abs([$driver xCenter] - [$box xCenter]) + abs([$driver yCenter] - [$box yCenter])}]
+        if {$fanout >= 8 || $distance > $limit * $dbu || $expected > $mean + $tolerance / 2} {
+          continue
+        }
+        if {$best eq "" || $expected > $best_expected} {
+          set best $net
+          set best_expected $expected
+        }
       }
-      if {abs($expected - $mean) < $best_offset - 0.05} {
-        set best $net
-        set best_offset [expr {abs($expected - $mean)}]
+      if {$best ne ""} {
+        break
       }
     }
     if {$best eq ""} {
+      puts [format "Clock: late port register %s (%+.3f ns) has no earlier net within reach" [$inst getName] \
+        [expr {$arrival - $mean}]]
       continue
     }
     $clock disconnect
@@ -154,11 +153,35 @@ proc balance_port_clocks {block tolerance reach} {
     dict set nets $best [lreplace [dict get $nets $best] 1 1 [expr {[lindex [dict get $nets $best] 1] + 1}]]
     dict set nets $leaf [lreplace [dict get $nets $leaf] 1 1 [expr {[lindex [dict get $nets $leaf] 1] - 1}]]
     puts [format "Clock: port register %s from %s (%+.3f ns) to %s (%+.3f ns)" [$inst getName] [$leaf getName] \
-      [expr {$arrival - $mean}] [$best getName] [expr {[lindex [dict get $nets $best] 0] - $mean}]]
+      [expr {$arrival - $mean}] [$best getName] [expr {$best_expected - $mean}]]
     incr moved
   }
-  puts [format "Clock: %d port registers, mean arrival %.3f ns at the slow corner, %d moved" [llength $registers] $mean $moved]
-  foreach line $gated {
-    puts "Clock: gated port register off the mean, not moved: $line"
+
+  # EARLY REGISTERS
+  # insert_buffer stops with EST-0104 on nets reconnected since the last estimate, so the estimate comes first.
+  estimate_parasitics -placement
+  set buffers 0
+  foreach inst $registers {
+    set clock [$inst findITerm CLK]
+    set before [clock_arrival $clock]
+    set arrival $before
+    set box [$clock getBBox]
+    set count 0
+    while {$mean - $arrival > $tolerance / 2 && $count < 6 && ($count > 0 || $mean - $arrival > $tolerance)} {
+      set name port_clock_$buffers
+      insert_buffer -net [[$clock getNet] getName] -load_pins [sta::find_pin [$clock getName]] -buffer_cell sg13g2_buf_4 \
+        -buffer_name $name -net_name $name \
+        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+      [$clock getNet] setSigType CLOCK
+      set arrival [clock_arrival $clock]
+      incr count
+      incr buffers
+    }
+    if {$count} {
+      puts [format "Clock: port register %s (%+.3f ns) behind %d buffers (%+.3f ns)" [$inst getName] \
+        [expr {$before - $mean}] $count [expr {$arrival - $mean}]]
+    }
   }
+  puts [format "Clock: %d port registers, mean arrival %.3f ns at the slow corner, %d moved, %d buffers" \
+    [llength $registers] $mean $moved $buffers]
 }
