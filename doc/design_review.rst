@@ -112,3 +112,8 @@ The plan was reviewed before design work by working concrete cases through it: a
      - high
      - The sample input stays on the free clock, as in release 1.0. The other gated groups keep their gates, since the ECO brought their pins within the limit.
      - Sign-off clocks (port skew and clock-pin slew at every corner and mode) and `make check-clock-skew` on the release run.
+   * - G6
+     - Sign-off holds the 200 port registers within 0.5 ns of their mean clock arrival in functional mode, and in shift mode, where `scan_en` reaches every register, every register within 1.2 ns of it. The tree builder clustered the 105 gates four at a time over up to 1,569 um, and the flow's branch buffers on that tree made some gates up to 1.6 ns late. The first flop of scan chain 2 sat behind such a gate, 1.031 ns after the mean at slow, and in shift 80 registers lay more than 1.2 ns from it. Free leaves behind a bank or a long branch also arrived up to 0.6 ns late.
+     - high
+     - The gates are clustered eight at a time within 100 um, as registers are. Every chain starts and ends on a flop of the free clock. Once the tree is built, a late free port register moves to the latest nearby tree net that is not late, and an early one gets buffers in front of its clock pin (flow/port_clocks.tcl).
+     - Sign-off clocks (port skew at every corner and mode) on the release run; `make check-clock-skew`.

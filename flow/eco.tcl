@@ -91,10 +91,17 @@ global_route -start_incremental
 # CLOCK PIN SLEW
 # Clock pins are held to 150 ps at every corner, and the slow corner, loaded here, is the worst. Each pin over
 # 140 ps gets a buffer of its own beside it, because the reroute after this round moved one pin from 149 to 154 ps.
-# Such a pin hangs far out on a net of the tree that routing stretched.
+# Such a pin hangs far out on a net of the tree that routing stretched. The clock gates' clock pins count too
+# (a capture gate's pin read 177 ps at slow in the release run).
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffers 0
-foreach pin [all_registers -clock_pins] {
+set clock_pins [all_registers -clock_pins]
+foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]] {
+  if {[get_property $pin lib_pin_name] eq "CLK"} {
+    lappend clock_pins $pin
+  }
+}
+foreach pin $clock_pins {
   set slew [get_property $pin slew_max]
   if {$slew <= 0.140} {
     continue

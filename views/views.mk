@@ -4,7 +4,8 @@ VIEW_RESULTS ?= build/flow/results/ihp-sg13g2/burdekin/eco
 THREADS ?= 4
 PYTHON_EXE ?= python3
 VIEW_DIR ?= build/views
-VIEW_ODB ?= $(VIEW_RESULTS)/6_final.odb
+VIEW_FINAL_ODB ?= $(VIEW_RESULTS)/6_final.odb
+VIEW_ODB ?= $(VIEW_DIR)/burdekin.odb
 VIEW_GDS ?= $(VIEW_RESULTS)/6_final.gds
 OPENROAD_VIEW = openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -20,6 +21,11 @@ views: $(VIEW_FILES)
 
 check-views:
 	$(PYTHON_EXE) views/check_views.py $(VIEW_DIR)
+
+# VIEW DATABASE
+$(VIEW_ODB): $(VIEW_FINAL_ODB) views/names.tcl
+	mkdir -p $(VIEW_DIR)/logs
+	VIEW_FINAL_ODB=$(VIEW_FINAL_ODB) VIEW_ODB=$(VIEW_ODB) $(OPENROAD_VIEW) -log $(VIEW_DIR)/logs/names.log views/names.tcl
 
 # PARASITICS
 $(VIEW_SPEFS) &: $(VIEW_ODB) views/extract.tcl

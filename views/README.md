@@ -2,9 +2,11 @@
 
 burdekin is handed to chip integration as a hard macro. `make views` writes its views from the final database into `build/views` and then checks them with `views/check_views.py`. Any other database can be given on the command line, for example
 
-    make views VIEW_ODB=path/6_final.odb VIEW_GDS=path/6_final.gds VIEW_DIR=build/views_test THREADS=2
+    make views VIEW_FINAL_ODB=path/6_final.odb VIEW_GDS=path/6_final.gds VIEW_DIR=build/views_test THREADS=2
 
 Each OpenROAD session keeps its log in `VIEW_DIR/logs`. `make check-views` repeats the check alone.
+
+Every view is written from `VIEW_DIR/burdekin.odb`, a copy of the final database that `names.tcl` writes first. A buffer that the flow inserts on a net inside a module carries that module's path twice in its name (`u_job_scheduler/u_job_scheduler/delaynet_37_clk_near24612` in the release 1.1 database), and `write_spef` writes such a name as a path that `read_spef` does not find. The copy keeps the path once, so the Liberty sessions annotate every driver. Nothing else in the copy changes.
 
 ## Views
 
