@@ -242,12 +242,12 @@ The table gives the clock arrival at the block's clock pins, counted from the `c
 =========  ===============  =========  ===============  ============
 Corner     Registers (ns)   Mean (ns)  SRAMs (ns)       Liberty (ns)
 =========  ===============  =========  ===============  ============
-slow       2.867 to 4.762   3.361      3.163 to 3.641   4.490
-typical    1.838 to 3.107   2.147      2.005 to 2.336   2.959
-fast       1.262 to 2.174   1.482      1.384 to 1.624   2.093
+slow       2.961 to 4.477   3.409      3.067 to 3.585   4.244
+typical    1.905 to 2.924   2.185      1.945 to 2.291   2.797
+fast       1.315 to 2.050   1.513      1.342 to 1.590   1.981
 =========  ===============  =========  ===============  ============
 
-The registers spread over 1.895 ns at slow, against 0.662 ns in release 1.0, because the tree builder balances the clock gates' own tree coarsely. The Liberty models are written without a driving cell on `clk`, so they carry the block's own tree alone, and the top adds the delay of its own driver of `clk`. The worst clock-pin slew is 154 ps at slow, 119 ps at typical (sign-off's limit is 150 ps there) and 96 ps at fast.
+The registers spread over 1.516 ns at slow, against 0.662 ns in release 1.0, because the gated registers sit one gate and a tree deeper than the free ones. The Liberty models are written without a driving cell on `clk`, so they carry the block's own tree alone, and the top adds the delay of its own driver of `clk`. The worst clock-pin slew is 140 ps at slow, 104 ps at typical and 86 ps at fast, with the clock gates' clock pins counted (limit 150 ps).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -268,9 +268,9 @@ Ports                         Input (ns)  Output (ns)  Modes
 
 The minimum external delay is 0 ns on every port. Inputs are driven by sg13g2_buf_4 and outputs carry 10 fF. Uncertainty is 0.3 ns for setup and 50 ps for hold.
 
-The budgets hold on the chip only if the hub's stream registers are clocked together with the block's registers. The chip's tree must therefore reach the `clk` pin earlier than the hub's registers by the block's insertion delay (3.361 ns at slow, 2.147 ns at typical, 1.482 ns at fast). A tree that balances the `clk` pin itself against the hub puts the block's registers 3.4 ns late at slow, so every input needs that much more hold from the hub and every output loses that much setup. The Liberty models carry the insertion delay for this balancing, without the delay of the chip's driver of `clk` (see "Insertion delay"). The hand-off SDC of each mode gives every port delay a register clock pin as its reference (`-reference_pin`), so it times the same budgets on its own.
+The budgets hold on the chip only if the hub's stream registers are clocked together with the block's registers. The chip's tree must therefore reach the `clk` pin earlier than the hub's registers by the block's insertion delay (3.409 ns at slow, 2.185 ns at typical, 1.513 ns at fast). A tree that balances the `clk` pin itself against the hub puts the block's registers 3.4 ns late at slow, so every input needs that much more hold from the hub and every output loses that much setup. The Liberty models carry the insertion delay for this balancing, without the delay of the chip's driver of `clk` (see "Insertion delay"). The hand-off SDC of each mode gives every port delay a register clock pin as its reference (`-reference_pin`), so it times the same budgets on its own.
 
-Sign-off holds the registers at the ports within 0.5 ns of the mean in functional mode and 1.2 ns in shift. In release 1.1 the first flop of scan chain 2, which samples `scan_in[2]` behind a clock gate, arrives 1.031 ns after the mean at slow and 0.695 ns at typical. In shift, where `scan_en` reaches every register, 80 registers lie more than 1.2 ns from the mean (worst 1.402 ns). These three items are open. The stream ports' registers are on the free clock.
+Sign-off holds the registers at the ports within 0.5 ns of the mean in functional mode and 1.2 ns in shift. In release 1.1 the 200 port registers of functional mode lie within 0.136 ns of the mean at slow, 0.106 ns at typical and 0.078 ns at fast. In shift, where `scan_en` reaches every register, every register lies within 1.068 ns of it at slow. The stream ports' registers and the first and last flop of every scan chain are on the free clock.
 
 Reset
 -----
@@ -311,19 +311,19 @@ The lengths were traced in the final netlist of release 1.1 by the scan shift ch
 Power
 -----
 
-At the sustained workload the block takes 40.56 mW at the typical corner (1.2 V, 25 C) in functional mode, against 61.74 mW in release 1.0. The activity is that of sign-off's power check: the toggles of every pin in a zero-delay simulation of the final netlist running bench test `workload` (one frame every 200 cycles, 4.46 ms), with all 192,856 pins annotated. Glitch power is left out, and no other corner was computed.
+At the sustained workload the block takes 39.30 mW at the typical corner (1.2 V, 25 C) in functional mode, against 61.74 mW in release 1.0. The activity is that of sign-off's power check: the toggles of every pin in a zero-delay simulation of the final netlist running bench test `workload` (one frame every 200 cycles, 4.46 ms), with all 192,873 pins annotated. Glitch power is left out, and no other corner was computed.
 
 =====================  ==========  ==========
 Group                  Power (mW)  Release 1.0
 =====================  ==========  ==========
-Clock tree             17.07       27.96
-Registers              12.01       21.37
-Combinational logic    9.94        10.86
+Clock tree             16.35       27.96
+Registers              11.88       21.37
+Combinational logic    9.52        10.86
 SRAM banks             1.54        1.55
-Total                  40.56       61.74
+Total                  39.30       61.74
 =====================  ==========  ==========
 
-Of the total, 26.36 mW is internal power, 14.18 mW switching power and 0.020 mW leakage. The split comes from scripts/power_groups.tcl and .py on sign-off's power folder, as in the run record "Workload power by register group".
+Of the total, 25.87 mW is internal power, 13.41 mW switching power and 0.020 mW leakage. The split is sign-off's, which gives the same groups as scripts/power_groups.tcl and .py in the run record "Workload power by register group".
 
 Latency and throughput
 ----------------------
@@ -335,7 +335,7 @@ Latency and throughput
 Hand-off views
 --------------
 
-`make views` writes the views of the final database into build/views and checks them with views/check_views.py (Hand-off views). The views of the release 1.1 database were written at commit 3691d50 and pass the check (11 files checked, no failure). In each Liberty session every driver with a load has its parasitics, and the 393 drivers without parasitics drive nothing.
+`make views` writes the views of the final database into build/views and checks them with views/check_views.py (Hand-off views). The views of the release 1.1 database were written at commit 0e2919d and pass the check (11 files checked, no failure). In each Liberty session every driver with a load has its parasitics, and the 390 drivers without parasitics drive nothing.
 
 =================================  ======================================  =================================  ====================================================
 File                               Corner                                  Mode                               Content
@@ -360,25 +360,25 @@ Timing models against the block
 
 The timing models carry the block's nominal delays, without the 5% on-chip variation derate of the sign-off constraints. OpenSTA's `write_timing_model` sets every `set_timing_derate` aside while it writes a model and restores it afterwards, so the derate cannot be passed through the views SDC. To show this, `make compare-views` writes a second model at each corner with the func SDC's derates in place. At every corner its 456 arcs are identical to those of the hand-off model, and so is the clock insertion delay.
 
-`make compare-views` sets each model against OpenROAD's timing of the routed database at the same corner (Hand-off views, section "Model against block timing"). With the constraints the models were written from, setup and hold agree within 1 ps and the clock-to-output is at most 49 ps late. Two further sets of constraints show what the models leave out:
+`make compare-views` sets each model against OpenROAD's timing of the routed database at the same corner (Hand-off views, section "Model against block timing"). With the constraints the models were written from, setup and hold agree within 1 ps and the clock-to-output is at most 48 ps late. Two further sets of constraints show what the models leave out:
 
 - The ocv constraints are the views constraints with the func SDC's derates (early 0.95, late 1.05 on cell and net delays), so they differ from the model by the derate alone.
 - The func constraints are those of sign-off, which add a `sg13g2_buf_4` driving cell on every input, `clk` included.
 
-The figures come from `make views compare-views THREADS=4` at commit 3691d50 on the release 1.1 database (build/views/compare/summary.txt). The table gives the largest optimism of the model per corner and arc type in ns, with its port. The model is optimistic where its setup, hold or latest clock-to-output is below the block's, or where its clock-to-output is above the block's earliest.
+The figures come from `make views compare-views THREADS=4` at commit 0e2919d on the release 1.1 database (build/views/compare/summary.txt). The table gives the largest optimism of the model per corner and arc type in ns, with its port. The model is optimistic where its setup, hold or latest clock-to-output is below the block's, or where its clock-to-output is above the block's earliest.
 
 =======  ===========  ===========================  ==========================  ===========================  ===========================
 Corner   Constraints  Setup                        Hold                        Clock-to-output, latest      Clock-to-output, earliest
 =======  ===========  ===========================  ==========================  ===========================  ===========================
-slow     ocv          0.267 (`m_axis_tready`)      0.243 (`s_axis_tdata[29]`)  0.181 (`s_axis_tready`)      0.249 (`m_axis_tdata[43]`)
-slow     func         0.116 (`rst_n`)              0.527 (`s_axis_tdata[29]`)  0.501 (`m_axis_tlast`)       none
-typical  ocv          0.170 (`m_axis_tready`)      0.152 (`s_axis_tdata[29]`)  0.115 (`s_axis_tready`)      0.158 (`m_axis_tdata[43]`)
-typical  func         0.076 (`rst_n`)              0.311 (`s_axis_tdata[29]`)  0.292 (`s_axis_tready`)      none
-fast     ocv          0.113 (`m_axis_tready`)      0.103 (`s_axis_tdata[12]`)  0.080 (`s_axis_tready`)      0.105 (`m_axis_tdata[43]`)
-fast     func         0.059 (`rst_n`)              0.187 (`s_axis_tdata[29]`)  0.177 (`s_axis_tready`)      0.011 (`m_axis_tdata[43]`)
+slow     ocv          0.300 (`m_axis_tready`)      0.237 (`s_axis_tdata[29]`)  0.185 (`s_axis_tready`)      0.254 (`m_axis_tdata[41]`)
+slow     func         0.118 (`m_axis_tready`)      0.481 (`s_axis_tdata[29]`)  0.460 (`s_axis_tready`)      none
+typical  ocv          0.188 (`m_axis_tready`)      0.148 (`s_axis_tdata[29]`)  0.118 (`s_axis_tready`)      0.161 (`m_axis_tdata[41]`)
+typical  func         0.091 (`m_axis_tready`)      0.284 (`s_axis_tdata[29]`)  0.273 (`s_axis_tready`)      0.012 (`m_axis_tdata[41]`)
+fast     ocv          0.125 (`m_axis_tready`)      0.100 (`s_axis_tdata[29]`)  0.083 (`s_axis_tready`)      0.108 (`m_axis_tdata[41]`)
+fast     func         0.073 (`m_axis_tready`)      0.170 (`s_axis_tdata[29]`)  0.165 (`s_axis_tready`)      0.024 (`m_axis_tdata[41]`)
 =======  ===========  ===========================  ==========================  ===========================  ===========================
 
-The derate scales every clock-to-output of the block by 1.05 for the latest and 0.95 for the earliest arrival (within 0.001 over the 124 output arcs at each corner). A model has one table for both, so it is optimistic on either side. Setup and hold of an input grow by 5% of the sum of its data delay and capture latency, which is 0.163 to 0.267 ns for setup at the slow corner in release 1.1.
+The derate scales every clock-to-output of the block by 1.05 for the latest and 0.95 for the earliest arrival (within 0.001 over the 124 output arcs at each corner). A model has one table for both, so it is optimistic on either side. Setup and hold of an input grow by 5% of the sum of its data delay and capture latency, which is 0.166 to 0.300 ns for setup at the slow corner in release 1.1.
 
 The func constraints add the slow edge that the `sg13g2_buf_4` gives `clk`. The later capture edge raises hold and lowers setup, and the later launch edge delays every output. Against func the model is therefore more optimistic on hold and on the latest clock-to-output than against ocv, and less on setup and on the earliest clock-to-output. The model cannot carry the clock edge either, because its check arcs are scalars and its clock-to-output tables depend on the load alone, not on the slew at `clk`.
 
@@ -387,9 +387,9 @@ The top must add the margin below to the models' arcs. It is the larger optimism
 =======  =====  =====  =======================  =========================
 Corner   Setup  Hold   Clock-to-output, latest  Clock-to-output, earliest
 =======  =====  =====  =======================  =========================
-slow     0.27   0.53   +0.51                    -0.25
-typical  0.17   0.32   +0.30                    -0.16
-fast     0.12   0.19   +0.18                    -0.11
+slow     0.30   0.49   +0.46                    -0.26
+typical  0.19   0.29   +0.28                    -0.17
+fast     0.13   0.17   +0.17                    -0.11
 =======  =====  =====  =======================  =========================
 
-Release 1.0's models needed 0.26, 0.44, +0.48 and -0.27 ns at slow. The largest optimism of release 1.1 is on hold at `s_axis_tdata[29]`, 0.527 ns against the func constraints at slow.
+Release 1.0's models needed 0.26, 0.44, +0.48 and -0.27 ns at slow. The largest optimism of release 1.1 is on hold at `s_axis_tdata[29]`, 0.481 ns against the func constraints at slow.

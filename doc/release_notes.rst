@@ -6,44 +6,48 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of the power
 Release 1.1
 -----------
 
-Release 1.1 is commit c386346. It adds clock gates to the register groups that load seldom, which brings the workload power from 61.74 mW to 40.56 mW against the new goal of at most 50.0 mW, and carries three corrections to the hand-off of release 1.0. The release run was made at commit aec2dd8, from a clean checkout with an empty build folder, and sign-off was repeated at commit 3691d50 on the same build after the three port-skew items went into tb/pending. The later commits change only documents, run records, one report script (scripts/gate_enables.tcl) and a row of tb/pending under a key of the project's own (mutant survivor 29), which sign-off lists but does not judge. The RTL is frozen at commit 16d4ab2.
+Release 1.1 is commit 0e2919d, where its sign-off ran. It adds clock gates to the register groups that load seldom, which brings the workload power from 61.74 mW to 39.30 mW against the new goal of at most 50.0 mW, and carries three corrections to the hand-off of release 1.0. The release run was made at commit 26e8e9c, from a clean checkout with an empty build folder. Its own clock check found one clock gate's clock pin at 177 ps at slow, so the ECO's clock-pin step was widened to the gates' clock pins at commit 0e2919d, and `make signoff` ran again in the same clone. The flow stages up to the routed layout were taken from the clean run by their content keys, and both ECO rounds, sign-off and the own checks ran again. The later commits change only documents and run records. The RTL is frozen at commit 16d4ab2.
 
-Every figure below comes from that run (run record "Release 1.1: clock gating", section "Release run"), unless a line names another run. The views were written from its final database by `make views` and `make compare-views` at commit 3691d50.
+An earlier cut of release 1.1, commit c386346, ended SIGNOFF OPEN with three port-skew items, which this release closes (run record "Release 1.1: clock gating", sections "First release run" and "Port skew").
+
+Every figure below comes from the run at commit 0e2919d (run record "Release 1.1: clock gating", section "Release run"), unless a line names another run. The views were written from its final database by `make views` and `make compare-views` at the same commit.
 
 Status
 ~~~~~~
 
-The block is not signed off. Sign-off ends "SIGNOFF OPEN burdekin (not signed off): 28 passed; open: clocks; not applicable: frozen, rebuilt, levels, faults, record", and the three items that fail are the clocks check's port skew: the first flop of scan chain 2 lies 1.031 ns after the port registers' mean clock arrival at slow in functional mode (limit 0.5 ns) and 0.695 ns at typical, and in shift mode, where `scan_en` is now timed and every register is a port register, 80 registers lie more than 1.2 ns from the mean (worst 1.402 ns). They come from the coarse balance that the tree builder gives the clock gates' own tree, and they stand in tb/pending. Every other check passes, among them setup (+0.303 ns at slow), hold (+0.047 ns at fast), clock-pin slew at typical (119 ps), load limits, IR drop, DRC, LVS, equivalence, gate-level simulation and the power goal. The project's own checks pass, and one clock pin reads 154 ps at slow, 4 ps over the 150 ps that the plan sets there.
+The block is signed off. Sign-off ends "SIGNOFF PASS burdekin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record", with the locked limits compared, and the project's own checks pass (four-state reset, floorplan and pins, scan shift through every chain of the final netlist, TopMetal2, and clock skew and slew at every corner and mode). The power goal is met.
 
 What changed
 ~~~~~~~~~~~~
 
 - Clock gating (specification, section "Clock gating"). 41 new gates, each a `clock_gate` with `scan_en` on its test enable, stop the clocks of about 2,500 flip-flops in the coefficient store, band accumulator, job scheduler, RMS engine, result output and the history banks' capture registers while they do not load. Groups with a reset value open their gate on reset, and flags, counters and pointers stay on the free clock. The lanes, the refill pipeline, the sample input and the sum banks' capture registers stay on the free clock. The last two were gated at first and went back once the layout showed their skew (design review, rows G4 and G5).
 - The plan was reviewed before the RTL changed (design review, rows G1 to G3). The flow stops if a gate stands between `clk` and a bank's clock pin, and puts a delay cell beside the first flop of every scan chain.
+- Clock tree (specification, section "Clock tree"). The gates are clustered like registers, every scan chain starts and ends on a flop of the free clock, and the port registers are brought near their mean clock arrival after the tree is built (design review, row G6). The ECO buffers every clock pin over 140 ps at slow, the clock gates' included.
 - `scan_en` is timed in shift mode. The shift SDC no longer holds it, so its turns between shift and capture are checked at both corners (specification, section "Clocks and modes").
 - The timing models still carry no OCV derate, because `write_timing_model` sets derates aside. The integration notes give, per corner, the margin that the top must add (section "Timing models against the block").
 - runs/excerpts/release_1_1/ holds the worst setup and hold paths of each mode and corner of the release database (`make worst-paths`), and every excerpt names the run that made it. `make gate-enables` reports the enable slack of every gate.
+- The views are written from a copy of the final database in which two names that carried their module's path twice keep it once (views/README.md).
 - The testbench and its cases are locked at their release-1.0 content, and tb/pending is the one pending list.
 
 ========================================  ====================================================================
-Result                                    Release run at commit aec2dd8, sign-off at 3691d50
+Result                                    Release run at commit 0e2919d
 ========================================  ====================================================================
-Power at the sustained workload, typical  40.56 mW (clock tree 17.07, registers 12.01, logic 9.94, banks 1.54)
-Setup slack, slow corner, functional      +0.303 ns
-Setup slack, slow corner, scan shift      +24.482 ns, with `scan_en` timed
-Hold slack, worst corner (fast)           +0.047 ns
-Port registers against the mean arrival   1.031 ns in func at slow (limit 0.5), 1.402 ns in shift (limit 1.2)
-Clock-pin slew                            119 ps at typical (limit 150 ps); 154 ps at slow, 96 ps at fast
-Clock-gate enable slack, slow corner      +0.912 ns, 105 gates
+Power at the sustained workload, typical  39.30 mW (clock tree 16.35, registers 11.88, logic 9.52, banks 1.54)
+Setup slack, slow corner, functional      +0.413 ns
+Setup slack, slow corner, scan shift      +24.508 ns, with `scan_en` timed
+Hold slack, worst corner (fast)           +0.010 ns
+Port registers against the mean arrival   0.136 ns in func at slow (limit 0.5), 1.068 ns in shift (limit 1.2)
+Clock-pin slew                            140 ps at slow, 104 ps at typical, 86 ps at fast (limit 150 ps at every corner)
+Clock-gate enable slack, slow corner      +1.571 ns, 105 gates
 Pins over a Liberty limit                 0 (slew, capacitance and fanout, every corner and mode)
-Static IR drop                            0.067% (0.80 mV) on VDD (limit 3% per rail)
+Static IR drop                            0.066% (0.79 mV) on VDD (limit 3% per rail)
 DRC, the kit's main and extra decks       0 markers
 LVS                                       match
 Gate-level simulation                     24 of 24 items
 Coverage                                  99.5% of lines, 99.0% of branches
 Mutants                                   27 of 30 caught, control 20 of 20
 Die                                       2710.08 x 1693.44 um, 4.589 mm2
-Placed cells, fill excluded               63,891
+Placed cells, fill excluded               63,869
 ========================================  ====================================================================
 
 The views pass views/check_views.py (11 files checked, no failure), with the shift SDC leaving `scan_en` free.
@@ -51,10 +55,12 @@ The views pass views/check_views.py (11 files checked, no failure), with the shi
 Open items
 ~~~~~~~~~~
 
-- The three port-skew items above, and one clock pin at 154 ps at slow. A tree that balances the gates' branches against the free registers, and scan stitching that keeps chain heads off gated branches, are the next steps.
+- Hold at the fast corner has +0.010 ns, on the scan path from u_coefficient_store/gen_pending[2].group_taps[4] into the scan input of gen_pending[0].group_taps[4].
 - The sample input and the sum banks' capture registers are not gated (about 3.4 mW).
-- The timing models are optimistic against the functional constraints by up to 0.53 ns at slow (hold at an input), and the top adds the integration notes' margin.
-- Mutant survivors 12 and 13 need tests that the locked bench lacks (tb/pending), and no run crosses window 255 to window 0 (Verification plan, section "Gaps").
+- The timing models are optimistic against the functional constraints, and the top adds the integration notes' margin.
+- Mutant survivors 12, 13 and 29 need tests that the locked bench lacks (tb/pending), and no run crosses window 255 to window 0 (Verification plan, section "Gaps").
+- A buffer that the flow inserts on a net inside a module carries the module's path twice in its name. The views work around it, and the flow's naming is unchanged in this release.
+- Sign-off was run without its `--release` option.
 - Not delivered or not checked: a scan DEF or test patterns, density in DRC, power at corners other than typical, dynamic IR drop.
 
 Release 1.0

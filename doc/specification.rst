@@ -136,7 +136,7 @@ Errors and limits
 Clocks and modes
 ----------------
 
-One clock, `clk`, at 9.765625 ns in functional mode (`func`, `scan_en` low). In scan shift (`shift`, `scan_en` high) the same port runs at 40 ns. The clock reaches 105 clock gates, 64 on the register-file rows and 41 on the register groups of the section "Clock gating", and every gate takes `scan_en` on its test enable. Full scan runs in eight balanced chains of about 620 flip-flops, stitched by placement, from `scan_in[i]` to `scan_out[i]`. No chain ends on the reset register at the pin.
+One clock, `clk`, at 9.765625 ns in functional mode (`func`, `scan_en` low). In scan shift (`shift`, `scan_en` high) the same port runs at 40 ns. The clock reaches 105 clock gates, 64 on the register-file rows and 41 on the register groups of the section "Clock gating", and every gate takes `scan_en` on its test enable. Full scan runs in eight balanced chains of about 700 flip-flops, stitched by placement, from `scan_in[i]` to `scan_out[i]`. No chain ends on the reset register at the pin, and every chain starts and ends on a flip-flop of the free clock, because its first and last flip-flops are port registers.
 
 Shift mode leaves `scan_en` free, with no case analysis, so the turns from shift to capture and back are timed. The port keeps its shift budget (10 ns of maximum and 0 ns of minimum input delay) to the scan enable of every scan flip-flop and the test enable of every clock gate, and both data inputs of every flip-flop are timed at the 40 ns period. Functional mode holds `scan_en` low. On the release 1.0 database (`signoff run signoff/burdekin.toml --only timing` with this shift SDC) the worst setup from `scan_en` was +24.54 ns at slow, and its worst hold +0.130 ns at fast (into `u_window_refill/entry_a[9]`), where the fan-out tree adds 0.28 ns and the capture register is clocked 0.22 ns after the reference register. The flow needs no change, since its SDC leaves `scan_en` free with a 3.9 ns budget at the functional period and repairs both.
 
@@ -195,14 +195,16 @@ The banks' clock pins join the free tree only. The step that hangs them on the t
 
 Expected saving. In release 1.0 a free-running flip-flop drew about 3.9 uW at the workload and a gated register-file flip-flop about 1.25 uW. The run record "Workload power by register group" gives each group's load fraction, register power and share of the clock tree. For the groups of the table whose load fraction it resolves, it expects 15.4 mW. The band accumulator's stages and the history captures have no mapped valid there. With the sum banks' captures they held 771 flip-flops and 5.7 mW of clock-driven and leaf clock power, and they load in a few percent of the cycles (the history captures in about 16%), so the gated ones add about 3.5 to 4.5 mW. A gate costs about 2.4 uW. We expect 17 to 19 mW in all, which brings the block to about 43 to 45 mW.
 
-Measured. With the sample input left on the free clock, the release 1.1 run draws 40.56 mW at the workload: 17.07 mW in the clock tree, 12.01 mW in the registers, 9.94 mW in the logic and 1.54 mW in the banks (run record "Release 1.1: clock gating"). The gates' own tree is balanced coarsely by the tree builder, so the registers arrive over 1.895 ns at slow, against 0.662 ns in release 1.0, and three port-skew items of sign-off stay open.
+Measured. With the sample input left on the free clock, the release 1.1 run draws 39.30 mW at the workload: 16.35 mW in the clock tree, 11.88 mW in the registers, 9.52 mW in the logic and 1.54 mW in the banks (run record "Release 1.1: clock gating"). The registers arrive over 1.516 ns at slow, against 0.662 ns in release 1.0, because the gated registers sit one gate and one tree deeper than the free ones. The section "Clock tree" gives how the port registers are kept near their mean.
 
 Clock tree
 ~~~~~~~~~~
 
-The figures of this section are those of release 1.0, before the clock gates of the section "Clock gating". Release 1.1's arrivals and slews are in the integration notes (section "Insertion delay") and its run record.
+Apart from the next paragraph, the figures of this section are those of release 1.0, before the clock gates of the section "Clock gating". Release 1.1's arrivals and slews are in the integration notes (section "Insertion delay") and its run record.
 
-`clk` drives one tree of sg13g2_buf_16, at least 19 cells deep from the pin to a register, with single buffers added on some branches near their loads or beyond a bank. The six banks' clock pins are held off the tree while it is built. Each then joins the net one buffer above the nearest leaf that has room, which brings its clock about one buffer delay earlier than on the leaf. In the release run every bank found room there.
+`clk` drives two trees of sg13g2_buf_16 that the tree builder balances against each other at the root: one to the free registers, and one to the 105 clock gates, below each of which a tree of its own reaches the gated registers. The gates are clustered eight at a time within 100 um, as the registers are. Single buffers are added on some branches near their loads or beyond a bank. Sign-off holds the 200 port registers within 0.5 ns of their mean clock arrival, and every register within 1.2 ns of it in shift mode, where `scan_en` reaches them all. Once the tree and these buffers are in, a free port register more than 0.15 ns late at slow moves to the latest tree net within 300 um (600 um where the whole region is late) that is not late, and a port register more than 0.15 ns early gets sg13g2_buf_4 cells in front of its clock pin. In release 1.1 this moved 4 registers and put 23 buffers in front of 12. On the release database the port registers lie within 0.136 ns of their mean at slow, and every register within 1.068 ns of it (design review, row G6).
+
+In release 1.0, `clk` drove one tree of sg13g2_buf_16, at least 19 cells deep from the pin to a register, with single buffers added on some branches near their loads or beyond a bank. The six banks' clock pins are held off the tree while it is built. Each then joins the net one buffer above the nearest leaf that has room, which brings its clock about one buffer delay earlier than on the leaf. In the release run every bank found room there.
 
 We measured the tree of the release run at commit 7c8065b (run record "Third pass and release run", section "Release run") on its final layout (build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb) with sign-off's extraction (build/signoff/full/parasitics), in func mode with propagated clocks and one corner per session, using scripts/clock_paths.tcl. The arrivals below are nominal, without derates.
 

@@ -58,8 +58,8 @@ The bank clock check (flow/check_bank_clocks.tcl) passed in both layouts. Before
     Check: gen_bank\[0\].u_history_port.u_sram/u_macro: sg13g2_slgcp_1 u_register_file/gen_row\[0\].u_clock_gate.u_cell on its clock path
     FAILED AS EXPECTED: Check: 1 bank clock failures
 
-Release run
------------
+First release run
+-----------------
 
 `make signoff THREADS=8` from a clean clone of commit aec2dd8 with an empty build folder, inside the project's parent folder so that sign-off compares the locked limits, built the final database in 105 minutes. Synthesis gave 50,723 cells (50,717 by sign-off's count), 5,629 flip-flops and 105 clock gates (64 on the register-file rows, 41 new). The delay cells went in beside the eight chain heads, the repair at the clock tree inserted 357 hold buffers, and the ECO's first round buffered 81 clock pins (up to 366 ps at slow), its second six.
 
@@ -104,43 +104,155 @@ That run took 42 minutes and ended with `make signoff` exit 0, since an open ver
 
 `make gate-enables` on the final database: 105 gates over 3,768 registers, the worst enable slack 0.912 ns at slow (gen_release[3], from `issue_valid`) and 6.347 ns at fast, and one gate under 1 ns.
 
+This cut was named release 1.1 at commit c386346, not signed off. The run below replaced it.
+
+Port skew
+---------
+
+Sign-off takes the 200 port registers of functional mode (the stream registers, the output buffer, the reset register and the first and last flop of every scan chain), and holds each within 0.5 ns of their mean clock arrival. In shift mode `scan_en` reaches every register, so all 5,628 must lie within 1.2 ns of the same mean. We timed the first cut's final database with its own extraction at slow, one corner loaded. The late registers sat behind gates whose clock pins arrived at up to 4.18 ns, and the register-file row gate of the worst one was reached through ten delay buffers of the gates' tree and five buffers of our own:
+
+::
+
+    clknet_2_0_1_clk_near24694/X (sg13g2_buf_16)       11.241
+    delaybuf_64_clk/X ... delaybuf_67_clk/X             12.009
+    delaynet_67_clk_across24684/X (sg13g2_buf_16)      12.202
+    delaybuf_61_clk/X ... delaybuf_63_clk/X             12.500
+    delaynet_63_clk_near24701/X (sg13g2_buf_16)        12.644
+    ...
+    u_register_file/gen_row[52].u_clock_gate.u_cell/GCLK   13.751
+    u_register_file/gen_row[52].value[9]$_DFF_P_/CLK       14.290
+
+The tree builder gives the 105 gates a tree of their own and clusters them four at a time over up to 1,569 um (CTS-0029, "Macro sinks will be clustered in groups of up to 4 and with maximum cluster diameter of 1569.0 um"). Its branches are long, so our steps that buffer a branch near its loads or beyond a bank (flow/cts_repair.tcl) found many of them, and each buffer added about 0.1 to 0.2 ns that the tree builder had not balanced. Release 1.0 had only the 64 register-file gates, all in one place, so its gates' tree was short.
+
+We rebuilt the clock tree of the first cut's placement in a scratch session and measured the arrivals at slow with placement parasitics. The clock must be propagated before the parasitics are estimated, or the clock nets get no wire load and every arrival reads about 0.8 ns early. The flow does it in that order. Spread is the worst distance from the port registers' mean.
+
+=====================================================  ==================  ==================
+Clock tree (first cut's placement)                     Port registers      All registers
+=====================================================  ==================  ==================
+Tree builder alone, gates clustered as before           0.389 ns            0.469 ns
+With our branch buffers (the first cut)                 0.921 ns            1.143 ns
+Gates clustered 8 at a time within 100 um, buffers      0.635 ns            0.722 ns
+=====================================================  ==================  ==================
+
+The remaining port skew came from free registers on late or early leaves, and from chain ends behind gates. Three changes followed.
+
+- The gates are clustered like registers, eight at a time within 100 um (`CTS_ARGS` in flow/config.mk).
+- Every scan chain starts and ends on a flop of the free clock (flow/scan_stitch.tcl).
+- After the tree and its buffers, flow/port_clocks.tcl moves each free port register more than 0.15 ns late to the latest nearby tree net that is not late, and puts sg13g2_buf_4 cells in front of the clock pin of each port register more than 0.15 ns early.
+
+The first layout with these changes (commit 640498c, scratch build) stopped at the clock tree, because insert_buffer raised EST-0104 on nets that the port step had reconnected after an estimate. The port step now runs after the last insert_buffer of the stage. Its first version only moved registers, and left 12 early ones 0.26 to 0.31 ns before the mean, which gave the buffers. At the clock tree of that layout the port registers then lay within 0.157 ns of their mean and every register within 0.677 ns (placement parasitics, slow).
+
+The project's clock check (scripts/clock_skew.py) held clock-pin slew to 150 ps at typical only, where sign-off holds it. It now holds every corner, since the plan builds the tree to 150 ps at slow. On the first cut's final database it fails as it should:
+
+::
+
+    FAIL slow func: clock pin slew 154 ps at u_coefficient_store/gen_pending[0].group_taps[58]$_SDFF_PP1_/CLK exceeds 150 ps
+    FAIL slow shift: clock pin slew 154 ps at u_coefficient_store/gen_pending[0].group_taps[58]$_SDFF_PP1_/CLK exceeds 150 ps
+    FAIL: clock arrival and slew, per-pin figures in /var/cache/burdekin/s5/clockcheck
+
+The ECO buffers each clock pin over 140 ps at slow, not 150, because its reroute moved one pin from 149 to 154 ps in the first cut.
+
+Release run
+-----------
+
+`make signoff THREADS=8` from a clean clone of commit 26e8e9c with an empty build folder, inside the project's parent folder so that sign-off compares the locked limits, built the final database in 110 minutes. Synthesis gave 50,717 cells and 105 gates as before. The chains start and end on free flops, and the port step moved 4 registers and put 23 buffers in front of 12:
+
+::
+
+    Scan: chain 2, 704 flops, starts on u_coefficient_store/mask_pending\[5\]$_SDFFE_PP1P_, ends on u_sample_input/frame_sample\[39\]$_DFFE_PP_
+    Clock: port register u_window_refill/rf_write_data\[58\]$_SDFF_PN0_ from clknet_leaf_69_clk_regs (+0.396 ns) to clknet_leaf_23_clk_regs (-0.008 ns)
+    Clock: port register gen_lane\[0\].u_mac_lane/accumulator\[14\]$_DFF_P_ (-0.308 ns) behind 2 buffers (-0.051 ns)
+    Clock: 200 port registers, mean arrival 3.805 ns at the slow corner, 4 moved, 23 buffers
+    Corners: cts slow setup WNS  -0.124 TNS    -0.206, hold WNS   0.138 TNS     0.000 ns
+    Corners: grt slow setup WNS  -0.042 TNS    -0.042, hold WNS   0.234 TNS     0.000 ns
+    Corners: eco_start slow setup WNS  -0.183 TNS    -0.183, hold WNS   0.058 TNS     0.000 ns
+    Corners: eco_start fast setup WNS   3.441 TNS     0.000, hold WNS  -0.062 TNS    -0.073 ns
+    ECO: 148 cells added, 60 resized, 0 removed
+    ECO: 22 cells added, 16 resized, 0 removed
+
+The repair at the clock tree inserted 430 hold buffers (357 in the first cut). Its worst setup path at the clock tree was the enable of a pending tap gate in the coefficient store, which the tree builder had moved 1.4 mm to the middle of its registers (the first cut's gates moved the same way), and the ECO closed it. The routed layout had no overflow and no router violation. Sign-off passed every check:
+
+::
+
+    PASS  slack        30 of 30 items passed, 153 s
+    PASS  clocks       10 of 10 items passed, 218 s
+    PASS  power        3 of 3 items passed, 553 s
+    PASS  drc          3 of 3 items passed, 2319 s
+    SIGNOFF PASS burdekin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The port registers lay within 0.143 ns of their mean at slow (limit 0.5), and in shift every register within 1.086 ns (limit 1.2). The project's own clock check then failed at slow on one clock gate's clock pin, which the ECO's clock-pin step had not looked at, since it took only the registers' clock pins:
+
+::
+
+    FAIL slow func: clock pin slew 177 ps at gen_bank[1].u_history_port.u_capture_gate.u_cell/CLK exceeds 150 ps
+
+The pin read 126 ps at typical, within sign-off's limit there. The step now takes the 105 gates' clock pins too (commit 0e2919d). `make signoff THREADS=8` at 0e2919d in the same clone took the stages up to the routed layout from the clean run by their content keys, and ran both ECO rounds, sign-off and the own checks again:
+
+::
+
+    ECO: gen_bank[1].u_history_port.u_capture_gate.u_cell/CLK at 179 ps, buffered off delaynet_12_clk
+    ECO: 149 cells added, 60 resized, 0 removed
+    Corners: eco_start slow setup WNS   0.354 TNS     0.000, hold WNS   0.203 TNS     0.000 ns
+    Corners: eco_start fast setup WNS   3.420 TNS     0.000, hold WNS   0.024 TNS     0.000 ns
+    ECO: 26 cells added, 16 resized, 0 removed
+    PASS  slack        30 of 30 items passed, 131 s
+    PASS  clocks       10 of 10 items passed, 237 s
+    PASS  power        3 of 3 items passed, 427 s
+    PASS  drc          3 of 3 items passed, 2036 s
+    figures: ... cell_area_um2=9.7602e+05 wire_length_um=4.5121e+06 power_mw=39.3 period_ns=9.7656 setup_slack_ns=0.41265 hold_slack_ns=0.010414 ...
+    SIGNOFF PASS burdekin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    XPROP PASS
+    PASS: scan shift through 8 chains
+    PASS: clock arrival and slew, per-pin figures in /work/r14/build/checks/clock_skew
+
+`make signoff` ended with exit 0 after 88 minutes: both ECO rounds, sign-off with the locked limits compared, and the own checks. Sign-off's figures: power 39.30 mW at the workload (clock tree 16.35, registers 11.88, logic 9.52, banks 1.54), setup +0.413 ns at slow on the read of sum bank 0 into its capture register, +24.508 ns in shift, hold +0.010 ns at fast on a scan path from u_coefficient_store/gen_pending[2].group_taps[4] into gen_pending[0].group_taps[4], clock-pin slew 99 ps at typical, IR drop 0.066%, 0 DRC markers, LVS match, gate-level simulation 24 of 24, coverage 99.5% and 99.0%, mutants 27 of 30 and 20 of 20. The port registers lie within 0.136 ns of their mean at slow (0.106 at typical, 0.078 at fast), and in shift every register within 1.068 ns (limit 1.2). The own checks: four-state reset with 0 unknown cycles in 40,000, floorplan and 8 chains of 703 and 704 flops shifted in order, 0 shapes on TopMetal2, and the clock check passes at every corner with the worst clock pin at 140 ps at slow, 104 ps at typical and 86 ps at fast.
+
+The hold slack of +0.010 ns is thin. The ECO repairs hold with 0.08 ns in hand on its own reading of sign-off's extraction, and the second round's reroute took the rest on this path.
+
+`make gate-enables` on the final database: 105 gates over 3,768 registers, the worst enable slack +1.571 ns at slow and +6.567 ns at fast (gen_release[6], from `issue_valid`), no gate under 1 ns. `make views` at 0e2919d passes its check (11 files), and `make worst-paths` gives the excerpts in runs/excerpts/release_1_1/, whose slacks equal sign-off's.
+
+The views of the first run of 26e8e9c failed their check on two names that carried their module's path twice (three drivers without parasitics in each Liberty session, 18 SPEF names not found). They come from our branch buffer on a net that the tree builder had named inside u_job_scheduler. views/names.tcl writes the view copy of the database with the path once, and the check then passed.
+
 Release 1.0 against release 1.1
 -------------------------------
 
-Power is the typical corner at the workload, split as in the run record "Workload power by register group" (scripts/power_groups.tcl and .py on each run's sign-off folder). Timing is sign-off's. Arrivals and slews are those of `make check-clock-skew`, nominal, on sign-off's extraction.
+Power is the typical corner at the workload, from sign-off's power check, split as in the run record "Workload power by register group" (which gives the same groups). Timing is sign-off's. Arrivals and slews are those of `make check-clock-skew`, nominal, on sign-off's extraction. The first cut is commit c386346, built at aec2dd8.
 
-======================================  ====================  ====================
-Figure                                  Release 1.0           Release 1.1
-======================================  ====================  ====================
-Power, total (mW)                       61.74                 40.56
-Clock tree (mW)                         27.96                 17.07
-Registers (mW)                          21.37                 12.01
-Combinational logic (mW)                10.86                 9.94
-SRAM banks (mW)                         1.55                  1.54
-Flip-flops (scan, final netlist)        5,634                 5,628
-Clock gates                             64                    105
-Cells after synthesis (sign-off)        53,150                50,717
-Logic cells, placed cells (sign-off)    48,090, 64,839        45,994, 63,891
-Cell area (mm2, sign-off)               0.958                 0.978
-Setup slack, slow, func (ns)            +0.101                +0.303
-Setup slack, slow, shift (ns)           +26.528               +24.482
-Hold slack, fast (ns)                   +0.036                +0.047
-Register arrivals, slow (ns)            2.488 to 3.149        2.867 to 4.762
-Register arrivals, typical (ns)         1.594 to 2.043        1.838 to 3.107
-Register arrivals, fast (ns)            1.110 to 1.436        1.262 to 2.174
-Mean arrival, slow (ns)                 2.784                 3.361
-Worst clock-pin slew, slow (ps)         148                   154
-Worst clock-pin slew, typical (ps)      105                   119
-Hold buffers at the clock tree          194                   357
-Die (um)                                2722.08 x 1701.00     2710.08 x 1693.44
-======================================  ====================  ====================
+======================================  ====================  ====================  ====================
+Figure                                  Release 1.0           First cut of 1.1      Release 1.1
+======================================  ====================  ====================  ====================
+Power, total (mW)                       61.74                 40.56                 39.30
+Clock tree (mW)                         27.96                 17.07                 16.35
+Registers (mW)                          21.37                 12.01                 11.88
+Combinational logic (mW)                10.86                 9.94                  9.52
+SRAM banks (mW)                         1.55                  1.54                  1.54
+Flip-flops (scan, final netlist)        5,634                 5,628                 5,628
+Clock gates                             64                    105                   105
+Cells after synthesis (sign-off)        53,150                50,717                50,717
+Logic cells, placed cells (sign-off)    48,090, 64,839        45,994, 63,891        45,994, 63,869
+Cell area (mm2, sign-off)               0.958                 0.978                 0.976
+Setup slack, slow, func (ns)            +0.101                +0.303                +0.413
+Setup slack, slow, shift (ns)           +26.528               +24.482               +24.508
+Hold slack, fast (ns)                   +0.036                +0.047                +0.010
+Port registers in func mode, slow       0.365 ns              1.031 ns              0.136 ns
+Port registers in shift mode, slow      0.365 ns (held)       1.402 ns              1.068 ns
+Register arrivals, slow (ns)            2.488 to 3.149        2.867 to 4.762        2.961 to 4.477
+Register arrivals, typical (ns)         1.594 to 2.043        1.838 to 3.107        1.905 to 2.924
+Register arrivals, fast (ns)            1.110 to 1.436        1.262 to 2.174        1.315 to 2.050
+Mean arrival, slow (ns)                 2.784                 3.361                 3.409
+Worst clock-pin slew, slow (ps)         148                   154                   140
+Worst clock-pin slew, typical (ps)      105                   119                   104
+Hold buffers at the clock tree          194                   357                   430
+Die (um)                                2722.08 x 1701.00     2710.08 x 1693.44     2710.08 x 1693.44
+======================================  ====================  ====================  ====================
 
-The die is smaller because the flow sizes the core from the synthesized area at 53% utilization, and synthesis lost 2,433 cells with the recirculating multiplexers. The worst setup path is now the read of history bank 3 into its capture register (+0.303 ns), where release 1.0 had the lanes' tap path (+0.101 ns, now +0.737 ns by `make clock-paths`). The price of the gates is the clock spread, which the port-skew items above and the 357 hold buffers show.
+The die is smaller than release 1.0's because the flow sizes the core from the synthesized area at 53% utilization, and synthesis lost 2,433 cells with the recirculating multiplexers. The gated registers sit one gate and a tree deeper than the free ones, so the registers still spread over about 1.5 ns at slow, against 0.66 ns in release 1.0. That spread is within sign-off's 1.2 ns of the mean in shift mode, and the port registers, which the budgets count from, lie within 0.15 ns of their mean. The price is the 23 clock buffers of the port step and more hold buffers at the clock tree (430 against 357 in the first cut and 194 in release 1.0).
 
 Not checked or not met
 ----------------------
 
-- The three port-skew items of the clocks check (tb/pending).
-- One clock pin at 154 ps at slow against the plan's 150 ps there.
+- Hold at fast has +0.010 ns, on a scan path inside the coefficient store's pending taps. The ECO repairs hold with 0.08 ns in hand on its own estimate, and the reroute took most of it.
 - The sample input and the sum banks' capture registers stay ungated, about 3.4 mW that the power check still counts.
 - Why the second ECO round of the first clean run lost its hold repair on the scan_in[1] path was not found.
+- The flow gives a buffer on a net inside a module the module's path twice in its name. The views work around it (views/README.md). The flow was left as it ran for this release.
+- Sign-off was run without `--release`.

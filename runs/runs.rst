@@ -249,3 +249,57 @@ Every run below was made at LANES = 4 on the full design, with 8 threads. Timing
      - 0 (DRC, main and extra decks)
      - 0.978
      - release_1_1.rst
+   * - layout at 640498c, clock tree (scratch build, stopped at EST-0104, then run again with the port step moved)
+     - clock tree
+     - -0.124
+     - -0.21
+     - -0.022 fast
+     - not run
+     - not run
+     - 0.931
+     - release_1_1.rst
+   * - release run at 26e8e9c, clock tree
+     - clock tree
+     - -0.124
+     - -0.21
+     - -0.022 fast
+     - not run
+     - not run
+     - 0.931
+     - release_1_1.rst
+   * - release run at 26e8e9c, global route
+     - global route
+     - -0.042
+     - -0.04
+     - +0.074 fast
+     - 0
+     - not run
+     - 0.972
+     - release_1_1.rst
+   * - release run at 26e8e9c, routed, sign-off's extraction
+     - detailed route, fill, GDS
+     - -0.183
+     - -0.18
+     - -0.062 fast
+     - 0
+     - 0 (router)
+     - 0.972
+     - release_1_1.rst
+   * - release run at 26e8e9c, ECO rounds 1 and 2, whole sign-off
+     - ECO, GDS, sign-off (SIGNOFF PASS; own clock check failed, one gate clock pin at 177 ps at slow)
+     - +0.412 (sign-off)
+     - 0.00
+     - +0.015 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 0.976
+     - release_1_1.rst
+   * - release run repeated at 0e2919d (stages to the routed layout reused), ECO rounds 1 and 2, whole sign-off, own checks
+     - ECO, GDS, sign-off (SIGNOFF PASS, own checks pass)
+     - +0.413 (sign-off)
+     - 0.00
+     - +0.010 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 0.976
+     - release_1_1.rst

@@ -6,7 +6,7 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 *Final layout of the release run: the six SRAM banks in grey, the units coloured by instance name, clock-tree buffers as black dots, supply straps faint (`make layout-picture`).*
 
-**Release 1.1: commit c386346.** **Not signed off: SIGNOFF OPEN.** The release run, `make signoff THREADS=8` from a clean checkout of commit aec2dd8 with an empty build folder, built the layout and ended sign-off with three port-skew items of the clocks check failing. They stand in tb/pending with their figures and cause, and `make signoff` repeated at commit 3691d50 on the same build ends "SIGNOFF OPEN burdekin" (runs/release_1_1.rst). Every other check passes, the workload power is 40.56 mW against the goal of 50.0 mW, and the project's own checks pass (one clock pin reads 154 ps at slow, over the 150 ps that the plan sets there). Release 1.1 adds clock gates to the register groups that load seldom (doc/specification.rst, section "Clock gating").
+**Release 1.1: commit 0e2919d.** Signed off: "SIGNOFF PASS burdekin: 29 passed", with the locked limits compared, and the project's own checks pass. The release run is `make signoff THREADS=8` from a clean checkout of commit 26e8e9c with an empty build folder, repeated at commit 0e2919d in the same clone after the ECO's clock-pin step was widened to the clock gates (runs/release_1_1.rst). The workload power is 39.30 mW against the goal of 50.0 mW. Release 1.1 adds clock gates to the register groups that load seldom (doc/specification.rst, section "Clock gating"). An earlier cut, commit c386346, ended SIGNOFF OPEN on three port-skew items that this release closes.
 
 **Release 1.0: commit 3eb7519.** Signed off by `make signoff` at commit 7c8065b from a clean checkout ("SIGNOFF PASS burdekin: 29 passed"), at 61.74 mW. It stays buildable from its commit, with the limits file of that commit. The locked limits now carry the power goal, so a rebuild of release 1.0 under them fails the lock comparison and that goal (doc/release_notes.rst).
 
@@ -14,11 +14,11 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 ## Targets
 
-Every figure below comes from the release 1.1 run, `make signoff THREADS=8` at commit aec2dd8 from a clean checkout with an empty build folder, with sign-off repeated at commit 3691d50 on the same build (runs/release_1_1.rst), unless the run column names another. The views were written from its final database by `make views` at commit 3691d50.
+Every figure below comes from the release 1.1 run at commit 0e2919d (runs/release_1_1.rst), unless the run column names another. The views were written from its final database by `make views` at the same commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Workload power, typical corner, functional mode | at most 50.0 mW | 40.56 mW (release 1.0: 61.74 mW) | signoff power, bench `workload` |
+| Workload power, typical corner, functional mode | at most 50.0 mW | 39.30 mW (release 1.0: 61.74 mW) | signoff power, bench `workload` |
 | Throughput | 200 cycles per frame | 200 | bench `workload` |
 | Back-pressure at one frame per 200 cycles | 0 cycles | 0 | bench `workload` |
 | Sustained frames | at least 1,536 | 2,049 | bench `workload` |
@@ -27,16 +27,16 @@ Every figure below comes from the release 1.1 run, `make signoff THREADS=8` at c
 | Bank read to register-file write | at most 4 cycles | 3 | RTL assertion, every bench run |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | signoff coverage |
 | Mutants | 85% overall, 70% in control | 90% (27 of 30) and 100% (20 of 20) | signoff mutants |
-| Cells | about 32,000, at most 64,000 | 45,994 logic cells after synthesis (50,717 with buffers and ties), 63,891 placed with fill excluded | signoff size, placement |
+| Cells | about 32,000, at most 64,000 | 45,994 logic cells after synthesis (50,717 with buffers and ties), 63,869 placed with fill excluded | signoff size, placement |
 | Outline | 1.6:1, 53% starting utilization | core 2673.6 x 1670.8 um (1.600:1), 52.9% at the floorplan; die 2710.1 x 1693.4 um, 4.589 mm2 (goal at most 4.631 mm2) | `make check-floorplan`, signoff goals |
-| Setup, slow corner, 5% OCV, 0.3 ns uncertainty | slack at least 0 | +0.303 ns (functional); +24.482 ns in scan shift, with `scan_en` timed | signoff slack |
-| Hold, every corner | slack at least 0 | +0.047 ns, at the fast corner | signoff slack |
-| Port registers within the mean clock arrival | 0.5 ns (func), 1.2 ns (shift) | **not met**: 1.031 ns in func at slow (chain 2's first flop), 1.402 ns in shift at slow (80 registers) | signoff clocks, tb/pending |
-| Clock-pin slew | at most 150 ps (slow corner by the plan) | 119 ps at typical (sign-off and own check); 154 ps at slow on one pin below a gate, 96 ps at fast | signoff clocks, `make check-clock-skew` |
-| Clock-gate enables, slow corner | slack at least 0 | +0.912 ns (105 gates) | `make gate-enables` |
+| Setup, slow corner, 5% OCV, 0.3 ns uncertainty | slack at least 0 | +0.413 ns (functional); +24.508 ns in scan shift, with `scan_en` timed | signoff slack |
+| Hold, every corner | slack at least 0 | +0.010 ns, at the fast corner | signoff slack |
+| Port registers within the mean clock arrival | 0.5 ns (func), 1.2 ns (shift) | 0.136 ns in func, 1.068 ns in shift, at slow | signoff clocks |
+| Clock-pin slew | at most 150 ps at every corner | 140 ps at slow, 104 ps at typical (sign-off: 99 ps), 86 ps at fast | signoff clocks, `make check-clock-skew` |
+| Clock-gate enables, slow corner | slack at least 0 | +1.571 ns (105 gates) | `make gate-enables` |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over | signoff electrical |
 | Global-route overflow, router violations | 0 | 0 and 0 | runs/release_1_1.rst |
-| Static IR drop | at most 3% per rail | 0.067% (0.80 mV) on VDD | signoff ir |
+| Static IR drop | at most 3% per rail | 0.066% (0.79 mV) on VDD | signoff ir |
 | DRC (kit's main and extra decks), LVS | no marker, match | 0 markers, match | signoff drc, lvs |
 | Equivalence, RTL against layout, gate-level simulation | pass | pass, pass, 24 of 24 | signoff equiv, rtl, gatesim |
 | Four-state reset, scan shift through every chain | no unknown control output; every chain shifts | 0 unknown cycles in 40,000; 8 chains of 703 to 704 flops shift in order | `make own-checks` |
@@ -56,7 +56,7 @@ The release command is
 
     make signoff THREADS=8
 
-from a clean checkout. It builds every stage to GDS, runs the two ECO rounds (flow/eco.mk), then the whole sign-off with `--record` and the project's own checks (`make own-checks`: four-state reset, floorplan and pins, scan shift through every chain of the final netlist, TopMetal2, clock skew and slew at every corner and mode). In the release 1.1 run it took 105 minutes to the final database and 42 minutes more for sign-off and the own checks, on 8 threads. A stage reruns only when the content of its inputs changes.
+from a clean checkout. It builds every stage to GDS, runs the two ECO rounds (flow/eco.mk), then the whole sign-off with `--record` and the project's own checks (`make own-checks`: four-state reset, floorplan and pins, scan shift through every chain of the final netlist, TopMetal2, clock skew and slew at every corner and mode). In the release 1.1 run it took 110 minutes to the final database and 44 minutes more for sign-off and the own checks, on 8 threads. A stage reruns only when the content of its inputs changes.
 
 Other targets:
 
@@ -77,9 +77,10 @@ Other targets:
 
 ## Open items
 
-- Clock skew at the ports (tb/pending): the tree builder balances the clock gates' own tree coarsely, so the first flop of scan chain 2, behind a gate, lies 1.031 ns after the port registers' mean clock arrival at slow in functional mode (limit 0.5 ns), and in shift mode, where `scan_en` is now timed and reaches every register, 80 registers lie more than 1.2 ns from the mean (worst 1.402 ns). One clock pin below a gate reads 154 ps at slow, over the 150 ps that the plan sets there. A tree that balances the gated branches against the free registers, and chain heads kept off gated branches, are the next steps.
+- Hold at the fast corner has +0.010 ns, on a scan path inside the coefficient store's pending taps.
 - The sample input and the sum banks' capture registers stay on the free clock (design review, rows G4 and G5), about 3.4 mW.
 - Reset runs from a random start switch the RTL assertions off until the first edge, because one of them (start_while_busy) fired on the random state before the registered reset was loaded. The simulator's fill leaves flip-flop bits at zero and repeats one random word in each bank (doc/verification.rst).
-- The Liberty models carry neither the OCV derate, which `write_timing_model` sets aside, nor the clock's driving cell. Against the functional constraints they are optimistic by up to 0.53 ns at slow, and the top adds the margin of doc/integration.rst, section "Timing models against the block".
+- The Liberty models carry neither the OCV derate, which `write_timing_model` sets aside, nor the clock's driving cell. The top adds the margin of doc/integration.rst, section "Timing models against the block".
 - Mutant survivors 12, 13 and 29 need tests that the locked bench lacks (tb/pending), and no run crosses window 255 to window 0 (doc/verification.rst, section "Gaps").
-- Not delivered or not checked: a scan DEF or test patterns, density in DRC, power at other corners than typical, dynamic IR drop.
+- A buffer that the flow inserts on a net inside a module carries the module's path twice in its name. `make views` keeps it once in the views' copy of the database (views/README.md).
+- Sign-off was run without `--release`. Not delivered or not checked: a scan DEF or test patterns, density in DRC, power at other corners than typical, dynamic IR drop.
