@@ -126,7 +126,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - A window-start frame held for the pending copy also holds `window_hold`, which stops every engine start. If the readout that empties the copy waits for output entries reserved by band-0 jobs that are issued but not started, neither ever moves.
      - high
      - `window_hold` gains `!pending_valid`, so engines keep starting while the frame waits. The ECO changes the nand3 that feeds both `window_start` and the engine start, and the equivalence check proves the netlist against the patched RTL.
-     - RTL assertion `hold_blocks_starts` in every bench run; sign-off equiv. A copy with the `frame_take` term alone passed both cases and 16 probe runs, so no bench case reaches this state, and none shows that it is unreachable.
+     - RTL assertion `hold_blocks_starts` in every bench run; sign-off equiv. No bench case reaches this state, and a reading of the RTL finds none that can. A frame is held only when the window that it ends has mask 0, since a window with channels on cannot release level 7 until the readout two windows back has ended, and that readout then takes the copy before the window's last frame. A mask-0 window's releases are created already issued, so during the hold the job table is empty and nothing is reserved. This is an argument from the RTL, not a proof. A scratch copy with the `frame_take` term alone ran the 15 bench cases and 23 further stimuli at four and five lanes (76 runs), and held a frame in 28 of them, each time with an empty job table and a mask-0 ending window.
    * - E3
      - A window start waits in the cycle in which the readout takes the pending copy.
      - low
@@ -136,7 +136,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Reset arrives while a window-start frame is held.
      - low
      - Reset clears `pending_valid` and `readout_owed`, so the fix adds no state to reset. The block drops beats up to the first `s_axis_tlast` after reset, as in release 1.1 (interface note, section "Resets").
-     - Reset runs `resets`, `reset_random` and `reset_beats` and the four-state reset check on the patched RTL. No run resets during a hold.
+     - Bench case `hold_reset`, which resets the block while the frame that starts window 3 waits for the copy and then checks a full segment. It fails on release 1.1's RTL (`readout_overrun`) and passes on the patched copy, on RTL only. Reset runs `resets`, `reset_random` and `reset_beats` and the four-state reset check on the patched RTL.
    * - E5
      - The hold delay cell sits on a scan net of the coefficient store, and the new gates need test coverage.
      - low

@@ -178,7 +178,7 @@ A mutant check of the five-lane variant (`signoff run signoff/burdekin.toml -D d
 Release 1.2
 -----------
 
-Release 1.2 changes function, so its tests are part of the patch (eco/eco1.patch) that make applies to a copy of the released sources in build/eco1/design. The patch adds the bench cases `hold_stall` and `hold_fast` to the generator and the bench, and three RTL assertions to the scheduler:
+Release 1.2 changes function, so its tests are part of the patch (eco/eco1.patch) that make applies to a copy of the released sources in build/eco1/design. The patch adds the bench cases `hold_stall`, `hold_fast` and `hold_reset` to the generator and the bench, and three RTL assertions to the scheduler:
 
 - `window_start_full`: no window starts while the pending copy is full.
 - `hold_blocks_starts`: `window_hold` is low while the pending copy is full.
@@ -197,14 +197,18 @@ Release 1.2 changes function, so its tests are part of the patch (eco/eco1.patch
    * - hold_fast
      - The same windows with frames back to back and `m_axis_tready` high.
      - E1
+   * - hold_reset
+     - The windows of hold_fast up to frame 1537 and the first beat of frame 1538, then a reset of one cycle about a third of the way through the wait of the frame that starts window 3. A second segment of 1,025 frames with all channels on and marks at frames 512 and 1024 must deliver every record of its windows 0 and 1.
+     - E4
 
-Both runs fail the run if the frame that starts window 3 is offered after window 0's last RMS record has arrived, since the case would then miss the hazard. On release 1.1's RTL both fail on `readout_overrun`, and with that assertion removed the bench still fails them on a stimulus item that is never taken.
+The bench fails each of these runs if the frame that starts window 3 is offered after window 0's last RMS record has arrived, since the case would then miss the hazard. In hold_reset it also checks the reset edge: the frame that starts window 3 must have transferred, `s_axis_tready` must be low and at least one RMS record of window 0 must still be outstanding. On release 1.1's RTL all three fail on `readout_overrun`. With that assertion removed the bench still fails hold_stall and hold_fast on a stimulus item that is never taken, and hold_reset because `s_axis_tready` never falls for its reset, since release 1.1 takes the frame at once.
 
-A configuration takes at most 12 bench runs. The ECO's design description (eco/burdekin_eco1.json) therefore holds the two new runs and ten released ones, and `single_channel` and `fast_input` run from eco/burdekin_eco1_more.json (`make eco1-bench`). Coverage, mutants and gate-level simulation in the ECO's sign-off use the twelve runs of the first. The five-lane variant runs every released run on the patched copy (`make eco1-bench-lanes5`).
+A configuration takes at most 12 bench runs. The ECO's design description (eco/burdekin_eco1.json) therefore holds `hold_stall`, `hold_fast` and ten released runs, and `single_channel`, `fast_input` and `hold_reset` run from eco/burdekin_eco1_more.json (`make eco1-bench`). Coverage, mutants and gate-level simulation in the ECO's sign-off use the twelve runs of the first. The five-lane variant runs every released run on the patched copy (`make eco1-bench-lanes5`).
 
 Gaps
 ----
 
 - No run crosses window 255 to window 0, which takes about 51 s of 200 ms windows. The pending readout copy is enabled by `window_start` with the reset flag `first_frame` clear, not by a count (design review, row G3), but no run shows it at the wrap.
 - The reset runs with a random start switch the RTL assertions off until the first edge (section "Random start").
-- No run resets the block while a window-start frame waits for the pending copy (design review, row E4), and no run reaches the state of row E2.
+- hold_reset runs on RTL only, because gate-level simulation in the ECO's sign-off takes the twelve runs of eco/burdekin_eco1.json.
+- No run reaches the state of design review row E2, which the RTL appears not to allow (the row gives the argument and the probe runs).

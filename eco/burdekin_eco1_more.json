@@ -42,7 +42,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=single_channel +case_dir=build/eco1/design/tests/cases",
-      "+test=fast_input +case_dir=build/eco1/design/tests/cases"
+      "+test=fast_input +case_dir=build/eco1/design/tests/cases",
+      "+test=hold_reset +case_dir=build/eco1/design/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5,7 +5,7 @@ ECO1_BUILD := build/eco1
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
 ECO1_DESIGN := $(ECO1_BUILD)/design
 ECO1_CONFIG := signoff/burdekin_eco1.toml
-ECO1_CASES := hold_stall hold_fast
+ECO1_CASES := hold_stall hold_fast hold_reset
 ECO1_START_ODB := $(FLOW_BUILD)/results/ihp-sg13g2/burdekin/eco/6_final.odb
 ECO1_RESULTS := $(FLOW_BUILD)/results/ihp-sg13g2/burdekin/window_hold
 ECO1_SYNTH := $(FLOW_BUILD)/results/ihp-sg13g2/burdekin/window_hold_synth/1_2_yosys.v
@@ -47,8 +47,8 @@ eco1-bench-lanes5: eco1-design
 	signoff run $(ECO1_CONFIG) -D design=eco/burdekin_eco1_lanes5.json --only design,bench -j $(THREADS) \
 	  --out build/signoff/eco1_bench_lanes5
 
-# The two new cases against release 1.1's own RTL, with the patched bench. This run must fail: both cases end on
-# the readout_overrun assertion there.
+# The new cases against release 1.1's own RTL, with the patched bench. This run must fail: each case ends on the
+# readout_overrun assertion there.
 eco1-bench-release11: eco1-design
 	signoff run $(ECO1_CONFIG) -D design=eco/burdekin_eco1_release11.json --only design,bench -j $(THREADS) \
 	  --out build/signoff/eco1_bench_release11

@@ -67,7 +67,7 @@ Other targets:
 
 - `make views` writes the hand-off views (GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF for each corner and SDC by mode) from the final database and checks them; `make compare-views` sets the Liberty models against the block's own timing (views/README.md).
 - `make clock-paths` reports launch and capture latencies of the worst register-file, tap and bank paths, `make worst-paths` the worst setup and hold paths of each mode and corner, `make gate-enables` the enable slack of every clock gate and the clock arrivals below it, and `make -f flow/flow.mk engine-report` the engine cluster at placement and global route.
-- Release 1.2: `make eco1-design` applies eco/eco1.patch to a copy of the sources in build/eco1/design, `make eco1-bench-release11` runs the two new bench cases against release 1.1's own RTL (it must fail), `make views-eco1` writes and compares the views of the ECO's database, `make compare-lef-eco1` sets its LEF against release 1.1's, and `make eco1-changed-nets` counts the nets whose pins or routed shapes differ from release 1.1's.
+- Release 1.2: `make eco1-design` applies eco/eco1.patch to a copy of the sources in build/eco1/design, `make eco1-bench-release11` runs the new bench cases against release 1.1's own RTL (it must fail), `make views-eco1` writes and compares the views of the ECO's database, `make compare-lef-eco1` sets its LEF against release 1.1's, and `make eco1-changed-nets` counts the nets whose pins or routed shapes differ from release 1.1's.
 - `make model` rebuilds the bench cases from the reference model, and `make -f flow/flow.mk fit-wire-rc` fits the flow's wire RC to sign-off's extraction.
 - `make layout-picture` and `make pin-table` rebuild the picture above and the pin table of the integration notes.
 
@@ -85,7 +85,7 @@ Other targets:
 
 - Release 1.2's sign-off is open on one goal: nets_rerouted reads 117 against at most 14. Only 9 nets changed pins or shapes, and the others are clock nets that the ECO's detailed route wrote back with other non-default-rule marks (tb/pending). eco/keep_wires.py, added after the release run, gives those nets their release 1.1 records back; on a copy of the release run's ECO database the frozen check then reads 9. No whole run has used it yet.
 - The release run started from commit d934ce7 and was moved to 470df63 before the ECO stage ran; the two differ in eco/, tb/pending and documents only (runs/release_1_2.rst).
-- No run resets the block while a window-start frame waits, and no run reaches the state of design review row E2.
+- No run reaches the state of design review row E2. The case `hold_reset` (a reset while a window-start frame waits) runs on RTL only, since the ECO's gate-level runs are the twelve of eco/burdekin_eco1.json.
 - The sample input and the sum banks' capture registers stay on the free clock (design review, rows G4 and G5), about 3.4 mW.
 - Reset runs from a random start switch the RTL assertions off until the first edge, because one of them (start_while_busy) fired on the random state before the registered reset was loaded. The simulator's fill leaves flip-flop bits at zero and repeats one random word in each bank (doc/verification.rst).
 - The Liberty models carry neither the OCV derate, which `write_timing_model` sets aside, nor the clock's driving cell. The top adds the margin of doc/integration.rst, section "Timing models against the block".
