@@ -146,7 +146,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - New cells over filler runs can short wires of unchanged nets, and the router then rips them up. An exception list written by the ECO script would accept whatever it removed.
      - medium
      - Sign-off's frozen check leaves filler cells out and judges every other cell against release 1.1's database, so no exception is needed and none is listed. The nets rerouted are counted by the same check. Leftover width is a whole number of sites, which the fill cells always close.
-     - Sign-off frozen (placement, clock tree, ports, pins, pin order, outline) and its goals on cells added, moved, resized and removed and nets rerouted; sign-off drc, lvs and routing; `make eco1-changed-nets`. In the release run the goal on nets rerouted stays open: 117 against 14, of which 9 changed pins or shapes and the rest are clock nets written back with other non-default-rule marks.
+     - Sign-off frozen (placement, clock tree, ports, pins, pin order, outline) and its goals on cells added, moved, resized and removed and nets rerouted; sign-off drc, lvs and routing; `make eco1-changed-nets`. A first release run counted 117 rerouted nets against 14, of which 9 changed pins or shapes and the rest were clock nets written back with other non-default-rule marks. eco/keep_wires.py now gives those their release 1.1 records back, and the release run counts 9, with every goal met.
    * - E7
      - The new gates lengthen the engines' idle term to `frame_take` and the window start to the engine start, and the rerouted nets can slow other paths. Hold repair works from release 1.1's extraction only.
      - medium

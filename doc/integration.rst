@@ -336,7 +336,7 @@ Latency and throughput
 Hand-off views
 --------------
 
-`make views` writes the views of the final database into build/views and checks them with views/check_views.py (Hand-off views). The views of the release 1.1 database were written at commit 0e2919d and pass the check (11 files checked, no failure). Release 1.2's views come from the ECO's database (`make views-eco1`, into build/views_eco1) and pass the same check. Its LEF equals release 1.1's byte for byte. Every Liberty arc lies within 2 ps of release 1.1's, except the clock-to-output of `scan_out[4]`, which is up to 0.129 ns shorter at slow, 0.073 ns at typical and 0.041 ns at fast. The top therefore sees release 1.2 as release 1.1, apart from that shift-mode output and the new reason for `s_axis_tready` low. In each Liberty session every driver with a load has its parasitics, and the 390 drivers without parasitics drive nothing.
+`make views` writes the views of the final database into build/views and checks them with views/check_views.py (Hand-off views). The views of the release 1.1 database were written at commit 0e2919d and pass the check (11 files checked, no failure). Release 1.2's views come from the ECO's database (`make views-eco1`, into build/views_eco1, in the release run's clone of commit 22c6cca) and pass the same check. Its LEF equals release 1.1's byte for byte. Every Liberty arc lies within 2 ps of release 1.1's, except the clock-to-output of `scan_out[4]`, which is up to 0.128 ns shorter at slow, 0.073 ns at typical and 0.040 ns at fast. The top therefore sees release 1.2 as release 1.1, apart from that shift-mode output and the new reason for `s_axis_tready` low. In each Liberty session every driver with a load has its parasitics, and the 390 drivers without parasitics drive nothing.
 
 =================================  ======================================  =================================  ====================================================
 File                               Corner                                  Mode                               Content

@@ -6,21 +6,23 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of the power
 Release 1.2
 -----------
 
-Release 1.2 is commit 470df63, where its release run's ECO and sign-off ran. It is not signed off: its sign-off ends open on one goal. It fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final layout. A frame that starts a window now waits while the pending readout copy still holds a window whose readout has not begun, and the engines keep starting jobs during that wait. Release 1.1's RTL, bench and cases stay as released, and make applies eco/eco1.patch to a copy of them. The ECO adds two gates, one delay cell and one antenna diode in free sites, and routes seven nets again. Ports, pins, outline, placement and clock tree are those of release 1.1.
+Release 1.2 is commit 22c6cca, which its release run built and signed off. It fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final layout. A frame that starts a window now waits while the pending readout copy still holds a window whose readout has not begun, and the engines keep starting jobs during that wait. Release 1.1's RTL, bench and cases stay as released, and make applies eco/eco1.patch to a copy of them. The ECO adds two gates, one delay cell and one antenna diode in free sites, and routes seven nets again, and the router moves two more. Ports, pins, outline, placement and clock tree are those of release 1.1.
 
 Every figure below comes from the release run (run record "Release 1.2: window-start hold", section "Release run"), unless a line names another run.
 
 Status
 ~~~~~~
 
-The release run (`make signoff THREADS=8` from an empty build folder) rebuilt release 1.1's final database byte for byte and signed it off again ("SIGNOFF PASS burdekin: 29 passed"). The ECO's sign-off ends "SIGNOFF OPEN burdekin_eco1 (not signed off): 29 passed; open: goals". Its frozen check finds ports, pins, pin order, outline, placement and clock tree unchanged, with 3 cells added and none moved, resized or removed. The open goal is nets_rerouted: sign-off counts 117 against at most 14, twice the ECO's estimate. Only 9 nets changed pins or shapes (7 by the ECO, 2 moved by the router); the other 108 are clock nets that the ECO's detailed route wrote back with the same shapes and other non-default-rule marks. The project's own checks pass on both databases. `signoff run signoff/burdekin_eco1.toml --release`, run once on the same build after it, ends "SIGNOFF FAIL burdekin_eco1 (not signed off): 30 passed; failed: goals" on the same goal, since a release takes no pending row.
+The release run (`make signoff THREADS=8` from an empty build folder) rebuilt release 1.1's final database byte for byte and signed it off again ("SIGNOFF PASS burdekin: 29 passed"). The ECO's sign-off ends "SIGNOFF PASS burdekin_eco1: 30 passed". Its frozen check finds ports, pins, pin order, outline, placement and clock tree unchanged, with 3 cells added, none moved, resized or removed, and 9 nets rerouted, and every goal of the ECO is met. The project's own checks pass on both databases. `signoff run signoff/burdekin_eco1.toml --release`, run once on the same build after it, ends "SIGNOFF PASS burdekin_eco1: 31 passed".
+
+A first release run, without the step that gives unchanged clock nets their wire records back (eco/keep_wires.py), ended open on the goal nets_rerouted (117 against at most 14). The run record gives both.
 
 What changed
 ~~~~~~~~~~~~
 
 - `job_scheduler`: `frame_take` gains `!(starts_window && pending_valid)`, and `window_hold` gains `!pending_valid` (specification, sections "Releases" and "Release 1.2 ECO"). The integration notes list the new reason for `s_axis_tready` low. At one frame per 200 cycles with channels enabled it never occurs.
 - The ECO (eco/eco1.tcl) finds the frame-take logic by query, places the new cells on fillers with no wire over them, and repairs the one hold path under 0.05 ns at the fast corner, which was release 1.1's +0.010 ns.
-- Tests in the patch: bench cases `hold_stall` and `hold_fast`, which fail on release 1.1's RTL, and three RTL assertions (verification plan, section "Release 1.2").
+- Tests in the patch: bench cases `hold_stall` and `hold_fast`, which fail on release 1.1's RTL, and three RTL assertions (verification plan, section "Release 1.2"). The case `hold_reset`, a reset during the wait, joined the patch after the release commit.
 - Sign-off configuration signoff/burdekin_eco1.toml, with release 1.1's final database as the frozen start and goals on the ECO's cells, nets and hold slack.
 
 ========================================  ====================================================================
@@ -28,13 +30,14 @@ Result                                    Release run, ECO's database
 ========================================  ====================================================================
 Power at the sustained workload, typical  39.30 mW, as release 1.1
 Setup slack, slow corner, functional      +0.413 ns
-Setup slack, slow corner, scan shift      +24.509 ns
+Setup slack, slow corner, scan shift      +24.508 ns
 Hold slack, worst corner (fast)           +0.059 ns (release 1.1: +0.010 ns)
-Port registers against the mean arrival   0.137 ns in func at slow (limit 0.5), 1.067 ns in shift (limit 1.2)
+Port registers against the mean arrival   0.136 ns in func at slow (limit 0.5), 1.068 ns in shift (limit 1.2)
 Clock-pin slew                            140 ps at slow, 104 ps at typical, 86 ps at fast
 Cells                                     63,873 placed with fill excluded (release 1.1: 63,869), 0.976 mm2
 IR drop, DRC, LVS                         0.066%, 0 markers, match
 Equivalence, gate-level simulation        pass against the patched RTL, 24 of 24
+ECO goals                                 3 cells added, 9 nets rerouted, none moved, resized or removed
 Coverage, mutants                         99.5% and 99.0%, 27 of 30 and 20 of 20
 LEF                                       equal to release 1.1's
 ========================================  ====================================================================
@@ -42,10 +45,8 @@ LEF                                       equal to release 1.1's
 Open items
 ~~~~~~~~~~
 
-- The goal nets_rerouted, as above (tb/pending). The release run had no step that keeps the clock nets' original records. eco/keep_wires.py, added after it, does, and the frozen check alone reads 9 on a copy of the release run's ECO database; no whole run has used it yet.
-- The release run started from commit d934ce7 and was moved to 470df63 before the ECO stage ran. The two differ in eco/, tb/pending and documents only, so release 1.1's stages ran from the same inputs (run record "Release 1.2: window-start hold").
-- The Liberty models of release 1.2 match release 1.1's within 2 ps, except the clock-to-output of `scan_out[4]`, up to 0.129 ns shorter at slow. The models still carry no OCV derate.
-- No run resets the block while a window-start frame waits, and no run reaches the state of design review row E2.
+- The Liberty models of release 1.2 match release 1.1's within 2 ps, except the clock-to-output of `scan_out[4]`, up to 0.128 ns shorter at slow. The models still carry no OCV derate.
+- `hold_reset` runs on RTL only, and no run reaches the state of design review row E2. Fault coverage is not measured.
 - The open items of release 1.1 other than its hold margin still stand.
 
 Release 1.1

@@ -325,7 +325,7 @@ Every fast-corner hold endpoint under 0.05 ns on sign-off's extraction of releas
 Placement and routing follow these rules:
 
 - A new cell takes the place of abutting filler cells in one row, the run nearest its load pin with the least width left over, and the rest of the run is filled again with filler cells. Only fillers with no signal wire or via over them on Metal1 or Metal2 count, so that no existing net has to make way for the new pins. No other cell is moved, resized or removed. Sign-off's frozen check leaves filler cells out, and the ECO lists the fillers that it takes out in its results folder (eco1_fillers.txt).
-- Only nets whose pins change lose their wires, and they are routed again incrementally (global route between the incremental start and end, then detailed route). The detailed router runs its first three iterations only, in which it leaves routed nets alone. Its later iterations rip up clock nets over its own non-default-rule spacing to the supply rails, which the DRC decks do not flag and release 1.1 was signed off with. None of the router's remaining violations may touch a net that the ECO routes. The router also writes back clock nets that it did not move, with other non-default-rule marks on their segments. After the route, eco/keep_wires.py gives every net whose routed shapes equal release 1.1's its release 1.1 record back, so that only the nets that the ECO changed or the router moved differ. The step was added after release 1.2's release run, which did not have it.
+- Only nets whose pins change lose their wires, and they are routed again incrementally (global route between the incremental start and end, then detailed route). While the ECO routes, the tree builder's non-default rules are held at the layers' own spacing. With the rules in force, the router rips up about a hundred clock nets far from the ECO over their spacing to the supply rails, which the DRC decks do not flag and release 1.1 was signed off with. None of the router's remaining violations may touch a net that the ECO routes. The router also writes back clock nets that it did not move, with other non-default-rule marks on their segments. After the route, eco/keep_wires.py gives every net whose routed shapes equal release 1.1's its release 1.1 record back, so that only the nets that the ECO changed or the router moved differ.
 - Scan chains, the clock tree, ports, pins and the outline are left as they are.
 
 A rerouted net whose long wire now ends on a new cell's gate can break the antenna rule, since the nor2b inputs are small. After the detailed route, each such pin gets a sg13g2_antennanp diode in free sites beside it, by the same placement rule, and its net is routed again.

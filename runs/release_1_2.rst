@@ -28,7 +28,16 @@ On the patched copy both pass (`make eco1-bench`, bench log lines):
 
 The new wait shows as the longest beat wait: the frame that starts window 3 is held 77,844 cycles in `hold_stall` and 33,819 cycles in `hold_fast`, until window 0's readout has ended and window 1's has taken the copy.
 
-A copy with the `frame_take` term alone, and `window_hold` as in release 1.1, passed both cases and 16 probe runs with the ending window's channels on. The `window_hold` term stays, because without it a held frame stops every engine start, and nothing shows that the readout never waits for an issued job (design review, row E2).
+After the release run, the patch gained a third case, `hold_reset` (commit ed224c1), which resets the block about a third of the way through the wait of the frame that starts window 3 and then checks a full segment of two windows (design review, row E4). `make eco1-bench-release11` at that commit fails all three cases on the same assertion ("FAIL  bench  0 of 3 items passed"), and `make eco1-bench` passes 15 of 15 and 6 of 6 runs, with these lines for the new case:
+
+::
+
+    BENCH hold reset: reset edge at cycle 103990, 12007 cycles after the frame that starts window 3 transferred, with s_axis_tready low and 347 of 608 RMS records of window 0 outstanding
+    BENCH summary test=hold_reset cycles=320849 resets=1 band0=96/96 rms=1477/1824 lost=0+347 blocked=251385 wake_worst=1
+
+The 347 RMS records lost are the tail of window 0's readout, which the reset cuts off. The bench accepts a lost tail in a segment that a reset ends and checks the second segment in full. `hold_reset` runs from eco/burdekin_eco1_more.json, so the release run's sign-off, whose gate-level runs are the twelve of eco/burdekin_eco1.json, did not run it.
+
+A scratch copy with the `frame_take` term alone, and `window_hold` as in release 1.1, ran the 15 bench cases and 23 further stimuli at four and five lanes (76 runs). All passed, and in the 28 runs that held a frame the job table was empty and the ending window had mask 0 in every held cycle. The `window_hold` term stays, since that is a reading of the RTL and these runs, not a proof (design review, row E2). The scratch copy is not part of the project.
 
 The ECO
 -------
@@ -53,25 +62,26 @@ Three trials on release 1.1's database from the earlier session (same content, b
 
 - The first routed the ECO's nets with every router iteration. Sign-off's frozen check counted 114 rerouted nets against the goal of 14. The router had written back 108 nets besides the ECO's 7, nearly all clock nets far from the new cells, and the one read in full (`clknet_0_u_job_scheduler/frame_clock`) had moved segments. The router reads the tree builder's non-default rules (double spacing) and found release 1.1's clock wires too close to the supply rails in about 230 places, which the DRC decks do not flag, and two new pins sat under existing Metal2 wires.
 - Stopping the router after its third iteration, before it touches routed nets, left three shorts on the ECO's own nets, because two of the new pins still sat under existing wires.
-- With the new cells only on fillers that no Metal1 or Metal2 wire or via crosses (eco/free_sites.py, 87,528 of 151,439 fillers) and the non-default rules held at the layers' spacing while the ECO routes, the router ended with no violation, and only 2 nets besides the ECO's 7 changed shape. Sign-off still counted 117 rerouted nets, because the router wrote about 110 clock nets back with the same shapes but other non-default-rule marks on their segments. That goal stays open (tb/pending), and `make eco1-changed-nets` counts the nets whose pins or shapes changed.
+- With the new cells only on fillers that no Metal1 or Metal2 wire or via crosses (eco/free_sites.py, 87,528 of 151,439 fillers) and the non-default rules held at the layers' spacing while the ECO routes, the router ended with no violation, and only 2 nets besides the ECO's 7 changed shape. Sign-off still counted 117 rerouted nets, because the router wrote about 110 clock nets back with the same shapes but other non-default-rule marks on their segments. `make eco1-changed-nets` counts the nets whose pins or shapes changed.
 
 A fourth trial removed the non-default rules from the clock nets while routing. Every one of the 285 clock nets was then written back without its rule marks, and sign-off counted 292.
 
-After the release run, eco/keep_wires.py was written to give each net whose routed shapes equal release 1.1's its release 1.1 wire record back. On a copy of the release run's ECO database it restored 120 nets, `eco/changed_nets.py` then found 9 nets with changed pins or shapes and none that differ in rule marks alone, and `signoff run` with only the frozen check read nets_rerouted 9 (cells added 3, none moved, resized or removed). make runs the step after the ECO's route from then on. `make eco1` at commit d7ece68 in the release clone then ran the ECO stage again with it (release 1.1's database reused), and it printed "ECO: 120 nets with unchanged shapes given back their start wire records". `signoff run signoff/burdekin_eco1.toml --only frozen,parasitics,slack,goals` on that database passed frozen, parasitics and slack, and the ECO's six goals: cells added 3, moved 0, resized 0, removed 0, nets rerouted 9 (at most 14) and hold +0.059 ns at fast. The five goals of the workload and outline could not be judged in that partial run, since it measured no bench, power or outline figure. `make eco1-changed-nets` read 9 nets with changed pins or shapes and none that differ in rule marks alone. No whole sign-off has run with the step yet.
+eco/keep_wires.py was then written, after the first release run below, to give each net whose routed shapes equal release 1.1's its release 1.1 wire record back. make runs it after the ECO's route, and in the release run it printed "ECO: 120 nets with unchanged shapes given back their start wire records".
 
 Release run
 -----------
 
-`make signoff THREADS=8` ran in a clean clone of commit d934ce7 with an empty build folder, started at 04:20. The clone was moved forward to commit a72aeb5 at 05:53, while the flow was in release 1.1's second ECO round, and to 470df63 at 06:08, while the release 1.2 branch extracted its start database. Between d934ce7 and 470df63 only eco/ (the ECO script, its make file, eco/free_sites.py, eco/changed_nets.py and a design description), tb/pending and documents change, so every stage of release 1.1 ran from the same inputs at all three commits. The patched copy and its synthesis were made at a72aeb5 from inputs equal to 470df63's. The ECO stage, the ECO's sign-off and the own checks ran at 470df63. Release 1.1's sign-off started at a72aeb5, whose inputs to it differ from 470df63's only by a tb/pending row of the ECO's configuration. The make files that the release 1.2 branch read were those of a72aeb5, which differs from 470df63 only in the own-check target that its own make call reads again.
+`make signoff THREADS=8` ran in a clean clone of commit 22c6cca with an empty build folder, from 07:59 to 10:13 (2 h 14 min, peak 8.3 GB). Nothing in the clone changed during the run.
 
-- Release 1.1's final database was ready at 06:05, 105 minutes in. It is identical, byte for byte, to the release 1.1 database that its own release run built at commit 0e2919d (ODB and DEF compared).
-- The two sign-offs then ran side by side. The ECO's database was ready at 06:19, and `make signoff` ended with exit 0 after 163 minutes, since an open verdict exits 0 and the own checks passed.
+- Release 1.1's final database was ready 84 minutes in. It is identical, byte for byte, to the database of release 1.1's own release run at commit 0e2919d (ODB and DEF compared).
+- The ECO's database was ready 14 minutes later. Its ODB, DEF and netlist are identical to those of the ECO stage that ran again at commit d7ece68 in the first release run's clone (below).
+- The two sign-offs then ran side by side, each with its own checks, and make ended with exit 0.
 
 Release 1.1, rebuilt:
 
 ::
 
-    PASS  drc          3 of 3 items passed, 2240 s
+    PASS  drc          3 of 3 items passed, 1978 s
     PASS  goals        5 of 5 items passed, 0 s
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS burdekin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -80,19 +90,35 @@ Release 1.2, the ECO:
 
 ::
 
-    PASS  frozen       6 of 6 items passed, 226 s
-    OPEN  goals        10 of 11 items passed, 0 s
-            fail nets_rerouted: 117 (at most 14) [open: ...]
+    PASS  frozen       6 of 6 items passed, 229 s
+    PASS  gatesim      24 of 24 items passed, 486 s
+    PASS  drc          3 of 3 items passed, 1849 s
+    PASS  goals        11 of 11 items passed, 0 s
     N/A   record       17 figures were written to runs/signoff.csv, not compared
-    SIGNOFF OPEN burdekin_eco1 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS burdekin_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The frozen check found no change to ports, pins, pin order, outline, placement or clock tree. Its figures: cells added 3, removed 0, moved 0, resized 0, and nets rerouted 117 (sign-off leaves fillers and the antenna diode out of its cell counts). Equivalence proved all 5,628 registers and 69 outputs of the ECO's netlist against the patched RTL, and gate-level simulation passed 24 of 24 runs, `hold_stall` and `hold_fast` among them. Coverage reached 99.5% of lines (874 of 878) and 99.0% of branches (384 of 388), and mutants 27 of 30 with control 20 of 20, the same three survivors as in release 1.1. The runs that the configuration can't hold passed on the patched copy (`single_channel` and `fast_input`, 5 of 5 items; the five-lane variant, 13 of 13).
+The frozen check found no change to ports, pins, pin order, outline, placement or clock tree. Its figures are cells added 3, removed 0, moved 0 and resized 0, and nets rerouted 9 (sign-off leaves fillers and the antenna diode out of its cell counts). Every goal of the ECO is met:
+
+===============  ===============  ===================
+Goal             Bound            Release run
+===============  ===============  ===================
+cells_added      at most 16       3
+nets_rerouted    at most 14       9
+cells_moved      0                0
+cells_resized    0                0
+cells_removed    0                0
+hold_slack_ns    at least 0.030   0.059 (shift, fast)
+===============  ===============  ===================
+
+The workload goals hold as in release 1.1: 200 cycles per frame, no back-pressure, 2,049 sustained frames, 39.30 mW and a die of 4.589 mm2. Equivalence proved the ECO's netlist against the patched RTL, and gate-level simulation passed 24 of 24 runs, `hold_stall` and `hold_fast` among them. Coverage reached 99.5% of lines and 99.0% of branches, and mutants 27 of 30 with control 20 of 20, the same three survivors as in release 1.1. The runs that the configuration can't hold passed on the patched copy (`single_channel` and `fast_input`, 5 of 5 items; the five-lane variant, 13 of 13).
 
 `make eco1-changed-nets` on the two databases:
 
 ::
 
-    9 nets with changed pins or shapes (7 pins, 2 shapes only, 0 removed); 120 more differ only in the non-default-rule marks of their segments
+    9 nets with changed pins or shapes (7 pins, 2 shapes only, 0 removed); 0 more differ only in the non-default-rule marks of their segments
+
+The 7 are the nets of the ECO. The router moved `u_register_file/net24269` and `u_result_writeback/_0388_` beside them.
 
 The project's own checks passed on both databases: four-state reset with 0 unknown cycles in 40,000 (on the patched RTL for release 1.2), floorplan and pins, 8 chains of 703 and 704 flops shifted in order, no shape on TopMetal2, and clock skew and slew at every corner and mode (clock pins at most 140 ps at slow).
 
@@ -102,57 +128,71 @@ Figure                                        Release 1.1     Release 1.2
 Placed cells, fill excluded                   63,869          63,873
 Cell area (um2)                               976,018         976,056
 Setup slack, func, slow (ns)                  +0.413          +0.413
-Setup slack, func, typical (ns)               +2.719          +2.720
-Setup slack, func, fast (ns)                  +3.570          +3.571
-Setup slack, shift, slow (ns)                 +24.508         +24.509
+Setup slack, func, typical (ns)               +2.719          +2.719
+Setup slack, func, fast (ns)                  +3.570          +3.570
+Setup slack, shift, slow (ns)                 +24.508         +24.508
 Setup slack, shift, typical (ns)              +26.454         +26.454
 Setup slack, shift, fast (ns)                 +27.562         +27.562
-Hold slack, func, slow (ns)                   +0.168          +0.242
+Hold slack, func, slow (ns)                   +0.168          +0.241
 Hold slack, func, typical (ns)                +0.072          +0.156
 Hold slack, func, fast (ns)                   +0.010          +0.059
-Hold slack, shift, slow (ns)                  +0.168          +0.242
+Hold slack, shift, slow (ns)                  +0.168          +0.241
 Hold slack, shift, typical (ns)               +0.072          +0.156
 Hold slack, shift, fast (ns)                  +0.010          +0.059
 Power at the workload, typical (mW)           39.30           39.30
 IR drop (%)                                   0.066           0.066
 DRC markers                                   0               0
 Clock-pin slew, sign-off (ps)                 99.4            99.4
-Registers from the mean arrival, shift (ns)   1.068           1.067
+Registers from the mean arrival, shift (ns)   1.068           1.068
+Register arrivals at slow (ns)                2.961 to 4.477  2.961 to 4.477
 ============================================  ==============  ==============
 
-Register arrivals at slow span 2.961 to 4.476 ns in release 1.2 against 4.477 ns in release 1.1, and sign-off reads the port registers within 0.137 ns of their mean in func at slow (0.136 in release 1.1). The chains are unchanged: 704, 704, 704, 704, 703, 703, 703 and 703 flops.
+Sign-off reads the port registers within 0.136 ns of their mean in func at slow in both releases. The chains are unchanged: 704, 704, 704, 704, 703, 703, 703 and 703 flops.
 
-`make gate-enables` on the ECO's database in the same clone times all 105 gate enables. The worst is +1.517 ns at slow, at `u_job_scheduler/gen_release[6]` from an engine timer, whose path now runs through `eco1_take_hold` (release 1.1: +1.571 ns). No enable has under 1 ns.
+`make gate-enables` on the ECO's database in the release clone times all 105 gate enables. The worst is +1.516 ns at slow, at `u_job_scheduler/gen_release[6]` from an engine timer, whose path now runs through `eco1_take_hold` (release 1.1: +1.571 ns). No enable has under 1 ns.
 
 runs/excerpts/release_1_2/ holds the two worst setup and hold paths of each mode at the slow and fast corners of the ECO's database (`make worst-paths` in the release clone, on sign-off's extraction; written by its make_excerpts.py). Their worst slacks equal sign-off's: setup +0.413 ns at slow and hold +0.059 ns at fast in func.
 
 Views
 -----
 
-`make compare-lef-eco1` and `make views-eco1` wrote the views of both databases in the release clone. Both pass views/check_views.py (11 files each). The LEF of release 1.2 equals release 1.1's byte for byte. The Liberty models differ in the last digits: every arc is within 2 ps of release 1.1's, except the clock-to-output of `scan_out[4]`, which is up to 0.129 ns shorter at slow (0.073 ns at typical, 0.041 ns at fast). The model margins of the integration notes are unchanged at 10 ps resolution.
+`make views-eco1` and `make compare-lef-eco1` wrote the views of both databases in the release clone. Both pass views/check_views.py (11 files each), and the LEF of release 1.2 equals release 1.1's byte for byte. The Liberty models differ in the last digits: every arc is within 2 ps of release 1.1's, except the clock-to-output of `scan_out[4]`, which is up to 0.128 ns shorter at slow (0.073 ns at typical, 0.040 ns at fast). The model margins that `make views-eco1` measures are within 2 ps of the table in the integration notes.
 
 Release bars
 ------------
 
-After the release run, `signoff run signoff/burdekin_eco1.toml --release --out build/signoff/eco1_release -j 8` ran once on the same build, in 13 minutes. At a release the pending list does not hold, so the open goal fails:
+After the release run, `signoff run signoff/burdekin_eco1.toml --release --out build/signoff/eco1_release -j 8` ran once on the same build, from 10:19 to 10:30:
 
 ::
 
-    FAIL  goals        10 of 11 items passed, 0 s
-            fail nets_rerouted: 117 (at most 14) [open: ...]
-    SIGNOFF FAIL burdekin_eco1 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, levels, faults
+    PASS  frozen       6 of 6 items passed, 189 s
+    PASS  drc          3 of 3 items passed, 648 s
+    PASS  goals        11 of 11 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS burdekin_eco1: 31 passed; not applicable: rebuilt, levels, faults
 
-Every other check passed, record included (19 of 19 figures within 2% of runs/signoff.csv). The items that it names besides the goal are notes:
+The items that it names are notes:
 
-- drc: the kit's extra rules were not run, since this is a release of over 10,000 cells, density was not checked, and the SRAM macros are black boxes.
-- rtl: not a full proof. 6 of 18,747 compare points rest on 20,000 random cycles (`partial_lower[28]` of lanes 0 and 2, `result_high` of lane 0, and 3 more), and scan is compared with `scan_en` at 0 only.
-- equiv and crossings: compared with `scan_en` and the scan inputs at 0, and the eight scan outputs are not compared.
+- drc: the kit's extra rules were not run, since this is a release of over 10,000 cells, density was not checked, and the SRAM macros are black boxes (also in lvs).
+- rtl: not a full proof. 6 of 18,747 compare points rest on 20,000 random cycles (`partial_lower[28]` of lanes 0 and 2, `result_high` of lane 0, and 3 more).
+- rtl, equiv and crossings: compared with `scan_en` and the scan inputs at 0, and the eight scan outputs are not compared. Seven constant outputs are listed.
 - corners: the kit's extraction rules are nominal only, with maximum and minimum RC at 1.12 and 0.88 times their capacitance.
 - routing: nets with a non-default rule were held to the LEF's spacing, not to their rule's, and the router's checker skips some LEF58_ENCLOSURE rules.
+- electrical: antenna diodes count as capacitance, not as fanout.
+- coverage: 3 points in constant functions are not counted.
 - power: activity from a run without cell delays, so glitch power is left out. ir: static, with ideal supplies at the feed points.
-- mutants: survivors 12, 13 and 29, as in the release run.
+- mutants: survivors 12, 13 and 29, as in release 1.1.
+
+First release run
+-----------------
+
+The first release run (commit d934ce7, moved to a72aeb5 and 470df63 while it ran) had no keep_wires step. It rebuilt release 1.1 byte for byte and signed it off, but the ECO's sign-off ended "SIGNOFF OPEN burdekin_eco1 (not signed off): 29 passed; open: goals" on nets_rerouted 117 against 14. Only 9 nets had changed pins or shapes, and the other 108 were clock nets that the ECO's detailed route had written back with the same shapes and other non-default-rule marks. Its --release run ended "SIGNOFF FAIL burdekin_eco1 (not signed off): 30 passed; failed: goals". Its other figures equal the release run's within 2 ps.
+
+eco/keep_wires.py was written after it. On a copy of that run's ECO database it restored 120 nets, and the frozen check alone read 9. `make eco1` at commit d7ece68 in the same clone (release 1.1 reused) then ran the ECO stage with it, and `signoff run signoff/burdekin_eco1.toml --only frozen,parasitics,slack,goals` passed the ECO's six goals. The release run above is the first whole run with the step.
 
 Not run or not checked
 ----------------------
 
 - Power at other corners than typical, dynamic IR drop, DRC density, a scan DEF and test patterns, as for release 1.1.
+- `hold_reset` runs on RTL only, and no run reaches the state of design review row E2.
+- Fault coverage is not measured (design review, row E5).

@@ -321,3 +321,21 @@ Every run below was made at LANES = 4 on the full design, with 8 threads. Timing
      - 0 (DRC, main and extra decks)
      - 0.976
      - release_1_2.rst
+   * - release 1.2 run from empty build at 22c6cca: release 1.1 rebuilt, whole sign-off, own checks
+     - release 1.1 to GDS, sign-off (SIGNOFF PASS burdekin, own checks pass; database identical to release 1.1's)
+     - +0.413 (sign-off)
+     - 0.00
+     - +0.010 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 0.976
+     - release_1_2.rst
+   * - same run, release 1.2 ECO with eco/keep_wires.py, whole sign-off (burdekin_eco1), own checks, then --release
+     - ECO, GDS, sign-off (SIGNOFF PASS burdekin_eco1, goals met with nets_rerouted 9; own checks pass; --release SIGNOFF PASS)
+     - +0.413 (sign-off)
+     - 0.00
+     - +0.059 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 0.976
+     - release_1_2.rst

@@ -4,9 +4,9 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 ![Layout](runs/layout_small.png)
 
-*Final layout of the release run: the six SRAM banks in grey, the units coloured by instance name, clock-tree buffers as black dots, supply straps faint (`make layout-picture`).*
+*Final layout of release 1.2, the ECO's database of its release run: the six SRAM banks in grey, the units coloured by instance name, clock-tree buffers as black dots, supply straps faint (`make layout-picture` with CHECK_FINAL_RESULTS at the ECO's results; release 1.1's database gives the same picture).*
 
-**Release 1.2: commit 470df63, not signed off.** Release 1.2 fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final database: two gates, one delay cell and one antenna diode, with ports, pins, placement and clock tree unchanged (doc/specification.rst, section "Release 1.2 ECO"). The release run, `make signoff THREADS=8` from a clean clone with an empty build folder, rebuilt release 1.1 byte for byte ("SIGNOFF PASS burdekin: 29 passed") and ended the ECO's sign-off with "SIGNOFF OPEN burdekin_eco1 (not signed off): 29 passed; open: goals". The open goal is nets_rerouted, 117 against at most 14, because the router wrote back about 110 clock nets with unchanged shapes (runs/release_1_2.rst). The project's own checks pass on both databases. After it, `signoff run signoff/burdekin_eco1.toml --release` on the same build ended "SIGNOFF FAIL burdekin_eco1 (not signed off): 30 passed; failed: goals", on the same goal. The run started from commit d934ce7 and was moved to 470df63 before the ECO stage ran (eco/, tb/pending and documents differ).
+**Release 1.2: commit 22c6cca.** Signed off: "SIGNOFF PASS burdekin_eco1: 30 passed", with the locked limits compared, the frozen check passed and every goal of the ECO met, and the project's own checks pass. Release 1.2 fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final database: two gates, one delay cell and one antenna diode, with ports, pins, placement and clock tree unchanged and 9 nets rerouted (doc/specification.rst, section "Release 1.2 ECO"). The release run is `make signoff THREADS=8` from a clean clone of that commit with an empty build folder. It rebuilt release 1.1 byte for byte ("SIGNOFF PASS burdekin: 29 passed") before the ECO. After it, `signoff run signoff/burdekin_eco1.toml --release` on the same build ended "SIGNOFF PASS burdekin_eco1: 31 passed" (runs/release_1_2.rst). Later commits add the bench case `hold_reset` to the patch and the records of that run; the RTL, flow and ECO script are those of the release commit.
 
 **Release 1.1: commit 0e2919d.** Signed off: "SIGNOFF PASS burdekin: 29 passed", with the locked limits compared, and the project's own checks pass. The release run is `make signoff THREADS=8` from a clean checkout of commit 26e8e9c with an empty build folder, repeated at commit 0e2919d in the same clone after the ECO's clock-pin step was widened to the clock gates (runs/release_1_1.rst). The workload power is 39.30 mW against the goal of 50.0 mW. Release 1.1 adds clock gates to the register groups that load seldom (doc/specification.rst, section "Clock gating"). An earlier cut, commit c386346, ended SIGNOFF OPEN on three port-skew items that this release closes.
 
@@ -33,9 +33,9 @@ Every figure below comes from the ECO's database in the release 1.2 run (runs/re
 | Outline | 1.6:1, 53% starting utilization | core 2673.6 x 1670.8 um (1.600:1), 52.9% at the floorplan; die 2710.1 x 1693.4 um, 4.589 mm2 (goal at most 4.631 mm2) | `make check-floorplan`, signoff goals |
 | Setup, slow corner, 5% OCV, 0.3 ns uncertainty | slack at least 0 | +0.413 ns (functional); +24.508 ns in scan shift, with `scan_en` timed | signoff slack |
 | Hold, every corner | slack at least 0; the ECO's goal 0.030 ns | +0.059 ns, at the fast corner (release 1.1: +0.010 ns) | signoff slack, goals |
-| Port registers within the mean clock arrival | 0.5 ns (func), 1.2 ns (shift) | 0.137 ns in func, 1.067 ns in shift, at slow | signoff clocks |
+| Port registers within the mean clock arrival | 0.5 ns (func), 1.2 ns (shift) | 0.136 ns in func, 1.068 ns in shift, at slow | signoff clocks |
 | Clock-pin slew | at most 150 ps at every corner | 140 ps at slow, 104 ps at typical (sign-off: 99 ps), 86 ps at fast | signoff clocks, `make check-clock-skew` |
-| Clock-gate enables, slow corner | slack at least 0 | +1.517 ns (105 gates), at the gate of level-7 releases from an engine timer through the new idle term (release 1.1: +1.571 ns) | `make gate-enables` |
+| Clock-gate enables, slow corner | slack at least 0 | +1.516 ns (105 gates), at the gate of level-7 releases from an engine timer through the new idle term (release 1.1: +1.571 ns) | `make gate-enables` |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over | signoff electrical |
 | Global-route overflow, router violations | 0 | 0 and 0 | runs/release_1_1.rst; the ECO's router ended with 0 |
 | Static IR drop | at most 3% per rail | 0.066% (0.79 mV) on VDD | signoff ir |
@@ -44,7 +44,7 @@ Every figure below comes from the ECO's database in the release 1.2 run (runs/re
 | Four-state reset, scan shift through every chain | no unknown control output; every chain shifts | 0 unknown cycles in 40,000; 8 chains of 703 to 704 flops shift in order | `make own-checks-eco1` |
 | TopMetal2 | carries nothing of the block | 0 shapes | `make own-checks-eco1` |
 | ECO: cells moved, resized, removed | 0 | 0, 0, 0 | signoff frozen, goals |
-| ECO: cells added, nets rerouted | at most 16 and 14, twice the ECO's estimate | 3 and 117 (9 nets with changed pins or shapes) | signoff frozen, goals; `make eco1-changed-nets` |
+| ECO: cells added, nets rerouted | at most 16 and 14, twice the ECO's estimate | 3 and 9 | signoff frozen, goals; `make eco1-changed-nets` |
 | Deadlock case, release 1.1 RTL against release 1.2 | fails, passes | fails (`readout_overrun`), passes | `make eco1-bench-release11`, `make eco1-bench` |
 
 ## Using it
@@ -61,7 +61,7 @@ The release command is
 
     make signoff THREADS=8
 
-from a clean checkout. It builds release 1.1 to GDS and runs its two timing ECO rounds (flow/eco.mk). Then two branches run side by side. One is release 1.1's whole sign-off with `--record` and the project's own checks (`make own-checks`: four-state reset, floorplan and pins, scan shift through every chain of the final netlist, TopMetal2, clock skew and slew at every corner and mode). The other applies eco/eco1.patch to a copy of the sources, synthesizes the patched RTL for the equivalence check, runs the release 1.2 ECO on release 1.1's final database (eco/eco1.mk, eco/eco1.tcl), and then its whole sign-off (signoff/burdekin_eco1.toml) with `--record`, the bench runs that do not fit in that configuration, and the own checks on the ECO's database (`make own-checks-eco1`). In the release 1.2 run it took 105 minutes to release 1.1's final database and 163 minutes in all, on 8 threads. A stage reruns only when the content of its inputs changes.
+from a clean checkout. It builds release 1.1 to GDS and runs its two timing ECO rounds (flow/eco.mk). Then two branches run side by side. One is release 1.1's whole sign-off with `--record` and the project's own checks (`make own-checks`: four-state reset, floorplan and pins, scan shift through every chain of the final netlist, TopMetal2, clock skew and slew at every corner and mode). The other applies eco/eco1.patch to a copy of the sources, synthesizes the patched RTL for the equivalence check, runs the release 1.2 ECO on release 1.1's final database (eco/eco1.mk, eco/eco1.tcl), and then its whole sign-off (signoff/burdekin_eco1.toml) with `--record`, the bench runs that do not fit in that configuration, and the own checks on the ECO's database (`make own-checks-eco1`). In the release 1.2 run it took 84 minutes to release 1.1's final database and 134 minutes in all, on 8 threads. A stage reruns only when the content of its inputs changes.
 
 Other targets:
 
@@ -76,19 +76,17 @@ Other targets:
 - doc/specification.rst: the specification, with the floorplan, power grid and clocking.
 - doc/interface.rst: ports, stream formats, records, resets and where requests meet.
 - doc/integration.rst: pin table, supplies and feed points, clock insertion delay, reset, scan, power and the views.
-- doc/release_notes.rst: what releases 1.0 and 1.1 deliver, where each view is, and their open items.
+- doc/release_notes.rst: what releases 1.0, 1.1 and 1.2 deliver, where each view is, and their open items.
 - doc/design_review.rst: the review of the plan and what covers each finding.
 - doc/verification.rst: the bench runs, resets, RTL assertions and surviving mutants.
 - runs/: the run table and a record of each run that decided something.
 
 ## Open items
 
-- Release 1.2's sign-off is open on one goal: nets_rerouted reads 117 against at most 14. Only 9 nets changed pins or shapes, and the others are clock nets that the ECO's detailed route wrote back with other non-default-rule marks (tb/pending). eco/keep_wires.py, added after the release run, gives those nets their release 1.1 records back; on a copy of the release run's ECO database the frozen check then reads 9. No whole run has used it yet.
-- The release run started from commit d934ce7 and was moved to 470df63 before the ECO stage ran; the two differ in eco/, tb/pending and documents only (runs/release_1_2.rst).
 - No run reaches the state of design review row E2. The case `hold_reset` (a reset while a window-start frame waits) runs on RTL only, since the ECO's gate-level runs are the twelve of eco/burdekin_eco1.json.
 - The sample input and the sum banks' capture registers stay on the free clock (design review, rows G4 and G5), about 3.4 mW.
 - Reset runs from a random start switch the RTL assertions off until the first edge, because one of them (start_while_busy) fired on the random state before the registered reset was loaded. The simulator's fill leaves flip-flop bits at zero and repeats one random word in each bank (doc/verification.rst).
 - The Liberty models carry neither the OCV derate, which `write_timing_model` sets aside, nor the clock's driving cell. The top adds the margin of doc/integration.rst, section "Timing models against the block".
 - Mutant survivors 12, 13 and 29 need tests that the locked bench lacks (tb/pending), and no run crosses window 255 to window 0 (doc/verification.rst, section "Gaps").
 - A buffer that the flow inserts on a net inside a module carries the module's path twice in its name. `make views` keeps it once in the views' copy of the database (views/README.md).
-- Not delivered or not checked: a scan DEF or test patterns, density in DRC, power at other corners than typical, dynamic IR drop.
+- Not delivered or not checked: a scan DEF or test patterns, fault coverage, density in DRC, power at other corners than typical, dynamic IR drop.
