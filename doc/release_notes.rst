@@ -46,7 +46,7 @@ Open items
 ~~~~~~~~~~
 
 - The Liberty models of release 1.2 match release 1.1's within 2 ps, except the clock-to-output of `scan_out[4]`, up to 0.128 ns shorter at slow. The models still carry no OCV derate.
-- `hold_reset` runs on RTL only, and no run reaches the state of design review row E2. Fault coverage is not measured.
+- `hold_reset` is not part of the release run. It passed on RTL and at gate level on the ECO's netlists after it. No run reaches the state of design review row E2, and fault coverage is not measured.
 - The open items of release 1.1 other than its hold margin still stand.
 
 Release 1.1

@@ -203,12 +203,11 @@ Release 1.2 changes function, so its tests are part of the patch (eco/eco1.patch
 
 The bench fails each of these runs if the frame that starts window 3 is offered after window 0's last RMS record has arrived, since the case would then miss the hazard. In hold_reset it also checks the reset edge: the frame that starts window 3 must have transferred, `s_axis_tready` must be low and at least one RMS record of window 0 must still be outstanding. On release 1.1's RTL all three fail on `readout_overrun`. With that assertion removed the bench still fails hold_stall and hold_fast on a stimulus item that is never taken, and hold_reset because `s_axis_tready` never falls for its reset, since release 1.1 takes the frame at once.
 
-A configuration takes at most 12 bench runs. The ECO's design description (eco/burdekin_eco1.json) therefore holds `hold_stall`, `hold_fast` and ten released runs, and `single_channel`, `fast_input` and `hold_reset` run from eco/burdekin_eco1_more.json (`make eco1-bench`). Coverage, mutants and gate-level simulation in the ECO's sign-off use the twelve runs of the first. The five-lane variant runs every released run on the patched copy (`make eco1-bench-lanes5`).
+A configuration takes at most 12 bench runs. The ECO's design description (eco/burdekin_eco1.json) therefore holds `hold_stall`, `hold_fast` and ten released runs, and `single_channel`, `fast_input` and `hold_reset` run from eco/burdekin_eco1_more.json (`make eco1-bench`). `make signoff` also runs those three at gate level on the ECO's netlists. Coverage, mutants and gate-level simulation in the ECO's sign-off use the twelve runs of the first. The five-lane variant runs every released run on the patched copy (`make eco1-bench-lanes5`).
 
 Gaps
 ----
 
 - No run crosses window 255 to window 0, which takes about 51 s of 200 ms windows. The pending readout copy is enabled by `window_start` with the reset flag `first_frame` clear, not by a count (design review, row G3), but no run shows it at the wrap.
 - The reset runs with a random start switch the RTL assertions off until the first edge (section "Random start").
-- hold_reset runs on RTL only, because gate-level simulation in the ECO's sign-off takes the twelve runs of eco/burdekin_eco1.json.
 - No run reaches the state of design review row E2, which the RTL appears not to allow (the row gives the argument and the probe runs).

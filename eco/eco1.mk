@@ -104,10 +104,11 @@ $(ECO1_STAMPS)/eco.done: $(ECO1_STAMPS)/eco.key
 eco1: $(ECO1_STAMPS)/eco.done $(ECO1_STAMPS)/synth.done
 
 # SIGN-OFF
+# The runs that the configuration can't hold also run at gate level on the ECO's netlists.
 signoff-eco1: eco1
 	status=0; \
 	signoff run $(ECO1_CONFIG) --record --out build/signoff/eco1 -j $(THREADS) || status=1; \
-	signoff run $(ECO1_CONFIG) -D design=eco/burdekin_eco1_more.json --only design,bench -j $(THREADS) \
+	signoff run $(ECO1_CONFIG) -D design=eco/burdekin_eco1_more.json --only design,bench,gatesim -j $(THREADS) \
 	  --out build/signoff/eco1_bench_more || status=1; \
 	signoff run $(ECO1_CONFIG) -D design=eco/burdekin_eco1_lanes5.json --only design,bench -j $(THREADS) \
 	  --out build/signoff/eco1_bench_lanes5 || status=1; \

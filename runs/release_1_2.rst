@@ -35,7 +35,7 @@ After the release run, the patch gained a third case, `hold_reset` (commit ed224
     BENCH hold reset: reset edge at cycle 103990, 12007 cycles after the frame that starts window 3 transferred, with s_axis_tready low and 347 of 608 RMS records of window 0 outstanding
     BENCH summary test=hold_reset cycles=320849 resets=1 band0=96/96 rms=1477/1824 lost=0+347 blocked=251385 wake_worst=1
 
-The 347 RMS records lost are the tail of window 0's readout, which the reset cuts off. The bench accepts a lost tail in a segment that a reset ends and checks the second segment in full. `hold_reset` runs from eco/burdekin_eco1_more.json, so the release run's sign-off, whose gate-level runs are the twelve of eco/burdekin_eco1.json, did not run it.
+The 347 RMS records lost are the tail of window 0's readout, which the reset cuts off. The bench accepts a lost tail in a segment that a reset ends and checks the second segment in full. `hold_reset` runs from eco/burdekin_eco1_more.json and was not part of the release run. After it, in the release clone at commit 6a55bbf, `signoff run signoff/burdekin_eco1.toml -D design=eco/burdekin_eco1_more.json --only design,bench,gatesim` passed it with `single_channel` and `fast_input` at gate level on the ECO's synthesized and final netlists ("PASS  gatesim  6 of 6 items passed", each from four start states). make signoff runs that step from then on.
 
 A scratch copy with the `frame_take` term alone, and `window_hold` as in release 1.1, ran the 15 bench cases and 23 further stimuli at four and five lanes (76 runs). All passed, and in the 28 runs that held a frame the job table was empty and the ending window had mask 0 in every held cycle. The `window_hold` term stays, since that is a reading of the RTL and these runs, not a proof (design review, row E2). The scratch copy is not part of the project.
 
@@ -194,5 +194,5 @@ Not run or not checked
 ----------------------
 
 - Power at other corners than typical, dynamic IR drop, DRC density, a scan DEF and test patterns, as for release 1.1.
-- `hold_reset` runs on RTL only, and no run reaches the state of design review row E2.
+- `hold_reset` is not part of the release run, and no run reaches the state of design review row E2.
 - Fault coverage is not measured (design review, row E5).

@@ -83,7 +83,7 @@ Other targets:
 
 ## Open items
 
-- No run reaches the state of design review row E2. The case `hold_reset` (a reset while a window-start frame waits) runs on RTL only, since the ECO's gate-level runs are the twelve of eco/burdekin_eco1.json.
+- No run reaches the state of design review row E2. The case `hold_reset` (a reset while a window-start frame waits) joined the patch after the release run, and ran at gate level on the ECO's netlists only outside it (runs/release_1_2.rst).
 - The sample input and the sum banks' capture registers stay on the free clock (design review, rows G4 and G5), about 3.4 mW.
 - Reset runs from a random start switch the RTL assertions off until the first edge, because one of them (start_while_busy) fired on the random state before the registered reset was loaded. The simulator's fill leaves flip-flop bits at zero and repeats one random word in each bank (doc/verification.rst).
 - The Liberty models carry neither the OCV derate, which `write_timing_model` sets aside, nor the clock's driving cell. The top adds the margin of doc/integration.rst, section "Timing models against the block".
