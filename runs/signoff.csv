@@ -21,15 +21,3 @@ burdekin_eco1,bench_cycles_per_frame,200
 burdekin_eco1,bench_level7_response_frames,57
 burdekin_eco1,bench_stall_backpressure_cycles,82257
 burdekin_eco1,bench_sustained_frames,2049
-burdekin_eco1,cell_area_um2,976056
-burdekin_eco1,core_area_um2,4.46694e+06
-burdekin_eco1,die_area_um2,4.58936e+06
-burdekin_eco1,excepted_endpoints,0
-burdekin_eco1,exceptions,1
-burdekin_eco1,hold_slack_ns,0.059314
-burdekin_eco1,period_ns,9.76562
-burdekin_eco1,power_mw,39.3008
-burdekin_eco1,setup_slack_ns,0.412692
-burdekin_eco1,synth_cells,50679
-burdekin_eco1,timed_endpoints,29967
-burdekin_eco1,wire_length_um,4.51323e+06

@@ -6,7 +6,7 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 *Final layout of release 1.2, the ECO's database of its release run: the six SRAM banks in grey, the units coloured by instance name, clock-tree buffers as black dots, supply straps faint (`make layout-picture` with CHECK_FINAL_RESULTS at the ECO's results; release 1.1's database gives the same picture).*
 
-**Release 1.2: commit 22c6cca.** Signed off: "SIGNOFF PASS burdekin_eco1: 30 passed", with the locked limits compared, the frozen check passed and every goal of the ECO met, and the project's own checks pass. Release 1.2 fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final database: two gates, one delay cell and one antenna diode, with ports, pins, placement and clock tree unchanged and 9 nets rerouted (doc/specification.rst, section "Release 1.2 ECO"). The release run is `make signoff THREADS=8` from a clean clone of that commit with an empty build folder. It rebuilt release 1.1 byte for byte ("SIGNOFF PASS burdekin: 29 passed") before the ECO. After it, `signoff run signoff/burdekin_eco1.toml --release` on the same build ended "SIGNOFF PASS burdekin_eco1: 31 passed" (runs/release_1_2.rst). Later commits add the bench case `hold_reset` to the patch and the records of that run; the RTL, flow and ECO script are those of the release commit.
+**Release 1.2: commit 22c6cca.** Signed off: "SIGNOFF PASS burdekin_eco1: 30 passed", with the locked limits compared, the frozen check passed and every goal of the ECO met, and the project's own checks pass. Release 1.2 fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final database: two gates, one delay cell and one antenna diode, with ports, pins, placement and clock tree unchanged and 9 nets rerouted (doc/specification.rst, section "Release 1.2 ECO"). The release run is `make signoff THREADS=8` from a clean clone of that commit with an empty build folder. It rebuilt release 1.1 byte for byte ("SIGNOFF PASS burdekin: 29 passed") before the ECO. After it, `signoff run signoff/burdekin_eco1.toml --release` on the same build ended "SIGNOFF PASS burdekin_eco1: 31 passed" (runs/release_1_2.rst). Later commits add the bench case `hold_reset` to the patch, let `make signoff` run the ECO's extra bench cases at gate level too, and add the records of that run. The RTL, flow stages and ECO script are those of the release commit.
 
 **Release 1.1: commit 0e2919d.** Signed off: "SIGNOFF PASS burdekin: 29 passed", with the locked limits compared, and the project's own checks pass. The release run is `make signoff THREADS=8` from a clean checkout of commit 26e8e9c with an empty build folder, repeated at commit 0e2919d in the same clone after the ECO's clock-pin step was widened to the clock gates (runs/release_1_1.rst). The workload power is 39.30 mW against the goal of 50.0 mW. Release 1.1 adds clock gates to the register groups that load seldom (doc/specification.rst, section "Clock gating"). An earlier cut, commit c386346, ended SIGNOFF OPEN on three port-skew items that this release closes.
 
