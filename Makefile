@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/burdekin.toml
 THREADS ?= 8
 
-.PHONY: all model test-model bench bench-lanes5 mutants coverage place early check-floorplan check signoff clean \
+.PHONY: all model test-model bench bench-more bench-lanes5 mutants coverage place early check-floorplan check signoff clean \
         layout-picture pin-table
 
 all: check
@@ -19,6 +19,10 @@ test-model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out build/signoff/bench
 
+# The runs above the configuration's 12 go into a second design description.
+bench-more:
+	signoff run $(SIGNOFF_CONFIG) -D design=designs/burdekin_more.json --only design,bench -j $(THREADS) --out build/signoff/bench_more
+
 bench-lanes5:
 	signoff run $(SIGNOFF_CONFIG) -D design=designs/burdekin_lanes5.json --only design,bench -j $(THREADS) --out build/signoff/bench_lanes5
 
@@ -32,7 +36,6 @@ coverage:
 include flow/flow.mk
 include views/views.mk
 include scripts/checks.mk
-include eco/eco1.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) -j $(THREADS) --out build/signoff/early
@@ -48,7 +51,7 @@ pin-table:
 	openroad -no_init -no_splash -exit -threads 2 scripts/pin_table.tcl
 
 # CI ENTRY
-check: test-model bench bench-lanes5 eco1-bench eco1-bench-lanes5 mutants coverage early check-floorplan
+check: test-model bench bench-more bench-lanes5 mutants coverage early check-floorplan
 
 clean:
 	rm -rf build/*

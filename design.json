@@ -47,12 +47,12 @@
       "+test=ready_stall",
       "+test=resets",
       "+test=mask_drain",
-      "+test=single_channel",
-      "+test=fast_input",
       "+test=malformed",
       "+test=window_numbers",
       "+test=reset_random +first_reset=1 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_beats +first_reset=1 +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=reset_beats +first_reset=1 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=hold_stall",
+      "+test=hold_fast"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the port boundaries and corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A second reading of the plan added rows S1 to S3, and the first layout added row F1. The clock-gating plan of release 1.1 (specification, section "Clock gating") was reviewed the same way before its RTL was written, which added rows G1 to G3, and its first layouts added rows G4 to G6. Row E1 is the fault that release 1.2 fixes as an ECO (specification, section "Release 1.2 ECO"). The fix and the ECO plan were then reviewed from the requirements and the specification's release 1.2 sections alone, which added rows E2 to E8.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the port boundaries and corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A second reading of the plan added rows S1 to S3, and the first layout added row F1. The clock-gating plan of release 1.1 (specification, section "Clock gating") was reviewed the same way before its RTL was written, which added rows G1 to G3, and its first layouts added rows G4 to G6. Row E1 is the fault that release 1.2 fixes as an ECO (specification, section "Window-start hold in earlier releases"). The fix and the ECO plan were then reviewed from the requirements and the specification's release 1.2 sections alone, which added rows E2 to E8.
 
 .. list-table::
    :header-rows: 1

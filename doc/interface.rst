@@ -130,9 +130,10 @@ Back-pressure
 
 - while `rst_n` is low, and for at most 4 cycles after the first rising edge at which `rst_n` is high again;
 - while a complete frame cannot be taken because a level's previous release has not finished (see the specification, section "Scheduler");
+- while the frame that starts a window waits because the readout of an earlier window has not begun (the pending readout copy is full, see the specification, section "Releases");
 - while the block's input buffer is full.
 
-At one frame every 200 cycles and with `m_axis_tready` high, none of the last two happens. When `m_axis_tready` stays low, the output buffer fills, band-0 jobs and then level-7 releases wait, and the sample stream is throttled within about 128 frames. No record and no sum is lost. The same happens when the readout of a window has not finished by the time the second following window needs its sum bank.
+At one frame every 200 cycles and with `m_axis_tready` high, none of the last three happens. When `m_axis_tready` stays low, the output buffer fills, band-0 jobs and then level-7 releases wait, and the sample stream is throttled within about 128 frames. No record and no sum is lost. The same happens when the readout of a window has not finished by the time the second following window needs its sum bank.
 
 Resets
 ------

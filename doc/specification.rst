@@ -299,35 +299,14 @@ The rest of the core has no Metal5 straps, because they would carry almost no cu
 
 Straps at that pitch would still fit by track count, but they would cost 14% of the engine band's main horizontal layer to lower a drop that is already far inside its limit. The grid generator also fails to stack the rails' vias past Metal5 straps in the core (PDN-0179), which is why the flow cannot simply add them.
 
-Release 1.2 ECO
-~~~~~~~~~~~~~~~
+Window-start hold in earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 takes a window-start frame whatever the pending readout copy holds. With window 0 at mask 0xFF, windows 1 and 2 at mask 0 and `m_axis_tready` low from just after window 0's readout starts until after frame 1536, frame 1024 loads window 1 into the copy and frame 1536 overwrites it with window 2 (the `readout_overrun` assertion fires). Window 1's readout never runs and its sum bank stays owed, so window 3's first level-7 release waits for ever and `s_axis_tready` stays low until a reset. Mask-0 windows never wait for a readout, because their releases are created already issued and they produce no band-0 job. A hub faster than one frame per 200 cycles reaches the same state with `m_axis_tready` high.
+Release 1.1 took a window-start frame whatever the pending readout copy held. With window 0 at mask 0xFF, windows 1 and 2 at mask 0 and `m_axis_tready` low from just after window 0's readout starts until after frame 1536, frame 1024 loaded window 1 into the copy and frame 1536 overwrote it with window 2. Window 1's readout never ran and its sum bank stayed owed, so window 3's first level-7 release waited for ever and `s_axis_tready` stayed low until a reset (design review, row E1). Mask-0 windows never wait for a readout, because their releases are created already issued and they produce no band-0 job. A hub faster than one frame per 200 cycles reaches the same state with `m_axis_tready` high.
 
-Release 1.2 adds the wait described under "Releases" in `job_scheduler`:
+The wait of the section "Releases" fixes it with two terms in `job_scheduler`:
 
-- `frame_take` gains the term `!(starts_window && pending_valid)`.
+- `frame_take` gains `!(starts_window && pending_valid)`.
 - `window_hold` gains `!pending_valid`, so engines keep starting while a window start waits for the copy. Without it, a held window-start frame blocks every engine start, and a readout that waits for output entries held by issued band-0 jobs never ends.
 
-No flip-flop or clock changes. The change is made as an ECO on release 1.1's final layout, which keeps its ports, pins, pin order, outline, placement and clock tree. The RTL and tests of release 1.1 stay as released, and the change is a patch that the build applies to a copy.
-
-The ECO script finds the logic by query from the nets `frame_take`, `window_start` and `u_job_scheduler/pending_valid`. The window-start hold term (`starts_window && engines_reading`) is the one input that the drivers of `frame_take` and `window_start` share. It is an a21oi whose A1 and A2 carry the engines' idle terms and whose B1 carries the inverted window start. The window hold is the nand3 behind the other input of `window_start`, which also reads the window start. Two sg13g2_nor2b_1 cells are added:
-
-==================  ===============================================  ===================================
-New cell            Inputs                                           Drives (net)
-==================  ===============================================  ===================================
-`eco1_take_hold`    A = `pending_valid`, B_N = the idle term on A2   the a21oi's A2 (`eco1_take_hold_out`)
-`eco1_window_hold`  A = `pending_valid`, B_N = the window start      the nand3's window-start input (`eco1_window_hold_out`)
-==================  ===============================================  ===================================
-
-Every fast-corner hold endpoint under 0.05 ns on sign-off's extraction of release 1.1 gets a sg13g2_dlygate4sd1_1 in front of it. In release 1.1 that is one scan path in the coefficient store (0.010 ns).
-
-Placement and routing follow these rules:
-
-- A new cell takes the place of abutting filler cells in one row, the run nearest its load pin with the least width left over, and the rest of the run is filled again with filler cells. Only fillers with no signal wire or via over them on Metal1 or Metal2 count, so that no existing net has to make way for the new pins. No other cell is moved, resized or removed. Sign-off's frozen check leaves filler cells out, and the ECO lists the fillers that it takes out in its results folder (eco1_fillers.txt).
-- Only nets whose pins change lose their wires, and they are routed again incrementally (global route between the incremental start and end, then detailed route). While the ECO routes, the tree builder's non-default rules are held at the layers' own spacing. With the rules in force, the router rips up about a hundred clock nets far from the ECO over their spacing to the supply rails, which the DRC decks do not flag and release 1.1 was signed off with. None of the router's remaining violations may touch a net that the ECO routes. The router also writes back clock nets that it did not move, with other non-default-rule marks on their segments. After the route, eco/keep_wires.py gives every net whose routed shapes equal release 1.1's its release 1.1 record back, so that only the nets that the ECO changed or the router moved differ.
-- Scan chains, the clock tree, ports, pins and the outline are left as they are.
-
-A rerouted net whose long wire now ends on a new cell's gate can break the antenna rule, since the nor2b inputs are small. After the detailed route, each such pin gets a sg13g2_antennanp diode in free sites beside it, by the same placement rule, and its net is routed again.
-
-The ECO's own estimate, from the plan above: 2 gates, 1 delay cell and at most 1 diode, with one filler put back beside each (8 cells added at most), 3 new nets and 4 existing nets whose pins change (7 nets rerouted), and no cell moved or resized. The ECO's sign-off holds cells added and nets rerouted to twice that estimate, cells moved, resized and removed to none, and the fast-corner hold slack to 0.030 ns at least.
+No flip-flop or clock changes. Release 1.2 made the change as an ECO on release 1.1's final layout (two gates, one delay cell and one antenna diode, with placement and clock tree unchanged). Its script, its configuration and the patch of the RTL and tests are in commit 22c6cca, and its run record is "Release 1.2: window-start hold". From release 2.0 the terms are part of the RTL and the layout is built from it.

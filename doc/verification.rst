@@ -113,7 +113,7 @@ Both runs pass in the sign-off bench check (`signoff run signoff/burdekin.toml -
      - 0
      - 1
 
-Resets are counted after the first one. The twelve bench runs take 17.0 s of simulation on RTL, within the bench's limit of 40 s, and twelve is the most that sign-off accepts.
+Resets are counted after the first one. The twelve bench runs of design.json take 23.7 s of simulation on RTL, within the bench's limit of 40 s, and twelve is the most that sign-off accepts (`make bench` after the window-start hold joined the sources).
 
 Random start
 ~~~~~~~~~~~~
@@ -175,10 +175,10 @@ A mutant check of the five-lane variant (`signoff run signoff/burdekin.toml -D d
 - Bit 1 of the channel compare in the parent check stuck at 0. The same mutant is caught by mask_drain at four lanes. At five lanes it survived every run, including single_channel with channel 7 alone, so another wait in the scheduler may cover the missed compare there; this has not been worked out.
 - The kept-node count of level 5 in the solo-lane selection. The mutant sends the single-child job of level 5 to a pair instead of the solo lane, and the write-back still drops the child that is not kept, so no result changes.
 
-Release 1.2
------------
+Window-start hold
+-----------------
 
-Release 1.2 changes function, so its tests are part of the patch (eco/eco1.patch) that make applies to a copy of the released sources in build/eco1/design. The patch adds the bench cases `hold_stall`, `hold_fast` and `hold_reset` to the generator and the bench, and three RTL assertions to the scheduler:
+The window-start hold (specification, section "Releases") has three bench cases, `hold_stall`, `hold_fast` and `hold_reset`, and three RTL assertions in the scheduler. They came with release 1.2, as a patch on release 1.1, and are part of the sources from release 2.0:
 
 - `window_start_full`: no window starts while the pending copy is full.
 - `hold_blocks_starts`: `window_hold` is low while the pending copy is full.
@@ -201,9 +201,9 @@ Release 1.2 changes function, so its tests are part of the patch (eco/eco1.patch
      - The windows of hold_fast up to frame 1537 and the first beat of frame 1538, then a reset of one cycle about a third of the way through the wait of the frame that starts window 3. A second segment of 1,025 frames with all channels on and marks at frames 512 and 1024 must deliver every record of its windows 0 and 1.
      - E4
 
-The bench fails each of these runs if the frame that starts window 3 is offered after window 0's last RMS record has arrived, since the case would then miss the hazard. In hold_reset it also checks the reset edge: the frame that starts window 3 must have transferred, `s_axis_tready` must be low and at least one RMS record of window 0 must still be outstanding. On release 1.1's RTL all three fail on `readout_overrun`. With that assertion removed the bench still fails hold_stall and hold_fast on a stimulus item that is never taken, and hold_reset because `s_axis_tready` never falls for its reset, since release 1.1 takes the frame at once.
+The bench fails each of these runs if the frame that starts window 3 is offered after window 0's last RMS record has arrived, since the case would then miss the hazard. In hold_reset it also checks the reset edge: the frame that starts window 3 must have transferred, `s_axis_tready` must be low and at least one RMS record of window 0 must still be outstanding. On release 1.1's RTL all three failed on `readout_overrun` (release 1.2's run record). With that assertion removed the bench still fails hold_stall and hold_fast on a stimulus item that is never taken, and hold_reset because `s_axis_tready` never falls for its reset, since release 1.1 takes the frame at once.
 
-A configuration takes at most 12 bench runs. The ECO's design description (eco/burdekin_eco1.json) therefore holds `hold_stall`, `hold_fast` and ten released runs, and `single_channel`, `fast_input` and `hold_reset` run from eco/burdekin_eco1_more.json (`make eco1-bench`). `make signoff` also runs those three at gate level on the ECO's netlists. Coverage, mutants and gate-level simulation in the ECO's sign-off use the twelve runs of the first. The five-lane variant runs every released run on the patched copy (`make eco1-bench-lanes5`).
+A configuration takes at most 12 bench runs. design.json therefore holds `hold_stall`, `hold_fast` and ten earlier runs, and `single_channel`, `fast_input` and `hold_reset` run from a second design description, designs/burdekin_more.json (`make bench-more`). `make signoff` runs those three with the bench and at gate level on the synthesized and final netlists. Coverage, mutants and gate-level simulation in the main sign-off use the twelve runs of design.json. The five-lane variant keeps its ten runs.
 
 Gaps
 ----

@@ -133,23 +133,22 @@ picture: eco
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/picture.py -rd def=$(ECO_RESULTS)/6_final.def -rd png=$(FLOW_BUILD)/routed.png
 
 # SIGN-OFF
-# Release 1.1: the whole sign-off of the final database after the timing ECO, then the project's own checks
-# (scripts/checks.mk). Both always run, and the target fails if either does. make signoff runs it beside the
-# sign-off of release 1.2 (eco/eco1.mk).
+# The whole sign-off of the final database, the bench runs that do not fit in the configuration with gate-level
+# simulation of the synthesized and final netlists, the five-lane bench, and the project's own checks
+# (scripts/checks.mk). Every part runs, and the target fails if any does.
 SIGNOFF_CONFIG ?= signoff/burdekin.toml
 
 signoff: eco
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 2 -f Makefile signoff-base signoff-eco1 THREADS=$(THREADS) || status=1; \
-	exit $$status
-
-signoff-base: eco
-	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/full -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D design=designs/burdekin_more.json --only design,bench,gatesim -j $(THREADS) \
+	  --out build/signoff/more || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D design=designs/burdekin_lanes5.json --only design,bench -j $(THREADS) \
+	  --out build/signoff/lanes5 || status=1; \
 	$(MAKE) --no-print-directory -f Makefile own-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-.PHONY: flow synth floorplan gp place cts clock-report grt route gds signoff signoff-base picture report engine-report fit-wire-rc flow-clean
+.PHONY: flow synth floorplan gp place cts clock-report grt route gds signoff picture report engine-report fit-wire-rc flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 gp: $(FLOW_STAMPS)/gp.done

@@ -405,6 +405,43 @@ def case_window_numbers():
     return stream.items, meta(period=0)
 
 
+def case_hold_stall():
+    # Windows 1 and 2 have no channel on, so they make no band-0 job that could throttle
+    # the input while the result stream is stalled, and frame 1536 arrives on time.
+    packets = {
+        300: (bm.config_beats(0x00, DEFAULT), 60),
+        1300: (bm.config_beats(0xFF, SYM8), 60),
+    }
+    return sustained(13, 2049, {512, 1024, 1536, 2048}, packets), meta()
+
+
+def case_hold_fast():
+    packets = {
+        300: (bm.config_beats(0x00, DEFAULT), 20),
+        1300: (bm.config_beats(0xFF, SYM8), 20),
+    }
+    items = sustained(14, 2049, {512, 1024, 1536, 2048}, packets, frame_gap=0)
+    return items, meta(period=0)
+
+
+def case_hold_reset():
+    packets = {
+        300: (bm.config_beats(0x00, DEFAULT), 20),
+        1300: (bm.config_beats(0xFF, SYM8), 20),
+    }
+    items = sustained(15, 1538, {512, 1024, 1536}, packets, frame_gap=0)
+
+    # Frame 1537 and the first beat of frame 1538 fill the input queue behind the held frame 1536.
+    # The reset comes 12,000 cycles later, about a third of the way through the hold, and the
+    # second beat waits through it as the packet that the block drops.
+    signal = mixture(16, 1026)
+    first, second = bm.frame_beats(signal[0])
+    items += [first, bm.Reset(3, 1, 12000), second]
+    for n in range(1025):
+        items += bm.frame_beats(signal[n + 1], mark=n in (512, 1024))
+    return items, meta(period=0)
+
+
 CASES = {
     "workload": case_workload,
     "tones": case_tones,
@@ -418,6 +455,9 @@ CASES = {
     "window_numbers": case_window_numbers,
     "reset_random": case_reset_random,
     "reset_beats": case_reset_beats,
+    "hold_stall": case_hold_stall,
+    "hold_fast": case_hold_fast,
+    "hold_reset": case_hold_reset,
 }
 
 

@@ -170,6 +170,7 @@ module job_scheduler
   logic            starts_window;
   logic            engines_reading;
   logic            window_hold;
+  logic            pending_hold;
   logic [7:0]      take_mask;
   logic [7:0]      take_window;
 
@@ -186,8 +187,12 @@ module job_scheduler
     end
 
     // The tap sets swap at a window start, so no lane may be reading taps then.
-    window_hold = frame_valid && levels_clear && starts_window;
-    frame_take = frame_valid && levels_clear && !(starts_window && engines_reading);
+    // A window start also waits while the pending readout copy is full (window 0 aside: the copy is empty after
+    // reset). Engines keep starting during that wait, because the readout that empties the copy can depend on
+    // jobs that are already issued.
+    pending_hold = starts_window && pending_valid;
+    window_hold = frame_valid && levels_clear && starts_window && !pending_valid;
+    frame_take = frame_valid && levels_clear && !(starts_window && engines_reading) && !pending_hold;
     window_start = frame_take && starts_window;
     frame_slot = next_slot[0];
     take_mask = starts_window ? mask_pending : mask_current;
@@ -807,6 +812,9 @@ module job_scheduler
     if (!reset) begin
       handback_early: assert (last_read == handback_delay[SLOT_HANDBACK - 1]);
       readout_overrun: assert (!(window_start && !first_frame && pending_valid && !readout_ready));
+      pending_after_reset: assert (!(first_frame && pending_valid));
+      window_start_full: assert (!(window_start && pending_valid));
+      hold_blocks_starts: assert (!(pending_valid && window_hold));
       retire_unknown_job: assert (!(retire_valid && !job_valid[retire_job]));
       refill_without_job: assert (!(refill_done && queue_refilled == 4'(JOBS)));
       stale_issue: assert (!issue_fire || (issue_select & release_due & ~release_issued & ~release_blocked & release_reserve_ok) != '0);

@@ -67,7 +67,7 @@ figure = "bench_sustained_frames"
 min = 1536
 
 # OUTLINE AT RTL FREEZE
-# 1.6:1 at 53% starting utilization: die 2722.08 x 1701.00 um
+# 1.6:1 at 53% starting utilization: die 2722.08 x 1701.00 um in release 1.0, 2710.08 x 1693.44 um from release 1.1
 [[goal]]
 figure = "die_area_um2"
 max = 4631000

@@ -19,6 +19,7 @@ module burdekin_tb;
   localparam longint MISSING_TIMEOUT = 150_000;
   localparam longint READOUT_ALLOWANCE = 200_000;
   localparam longint STALL_CYCLES = 120_000;
+  localparam longint HOLD_STALL_CYCLES = 240_000; // from about frame 570 to frame 1770
   localparam longint DRAIN_INTERVAL = 1_000;
   localparam longint RESET_HOLD = 25_600;         // one level-7 period of result traffic
 
@@ -87,6 +88,10 @@ module burdekin_tb;
   bit drain_case = 1'b0;
   bit resets_case = 1'b0;
   bit lossless_resets = 1'b0;                 // every record must arrive before the next reset
+  bit hold_case = 1'b0;
+  bit hold_reset_case = 1'b0;
+  longint stall_cycles = STALL_CYCLES;
+  int readout_records = 0;                    // RMS records of window 0
 
   // RUN STATE
   longint cycle = 0;
@@ -121,6 +126,14 @@ module burdekin_tb;
   longint last_take_cycle = -1_000_000;
   int stall_state = 0;                        // 0 before, 1 during, 2 after
   longint stall_start = 0;
+  int window3_index = -1;                     // item of the frame that starts window 3
+  int window3_outstanding = 0;                // RMS records of window 0 not yet taken at its offer
+  longint window3_offer_cycle = -1;
+  longint window3_wait = 0;                   // longest wait of a beat from that offer on
+  longint window3_taken_cycle = -1;           // edge that transferred its last beat
+  longint hold_reset_cycle = -1;              // first reset edge after the initial reset
+  int hold_reset_outstanding = 0;             // RMS records of window 0 not yet taken then
+  logic hold_reset_ready = 1'b1;              // s_axis_tready at that edge
   longint input_blocked = 0;
   longint workload_blocked = 0;
   bit measuring = 1'b0;
@@ -231,6 +244,11 @@ module burdekin_tb;
       rms_seen[c] = 0;
     end
     rms_last_window = -1;
+  endfunction
+
+  function automatic bit opens_window(int index);
+    return parse_state == 1 && frame_head[index] && stimulus[index][65] && frame_number > 0
+           && frame_number - window_start >= MIN_WINDOW;
   endfunction
 
   function automatic bit all_arrived();
@@ -368,18 +386,23 @@ module burdekin_tb;
     workload_case = test_name == "workload";
     tones_case = test_name == "tones";
     random_ready = test_name == "ready_random" || test_name == "resets";
-    stall_case = test_name == "ready_stall";
+    stall_case = test_name == "ready_stall" || test_name == "hold_stall";
     drain_case = test_name == "mask_drain";
     resets_case = test_name == "resets";
     lossless_resets = test_name == "reset_random" || test_name == "reset_beats";
+    hold_case = test_name == "hold_stall" || test_name == "hold_fast" || test_name == "hold_reset";
+    hold_reset_case = test_name == "hold_reset";
+    if (test_name == "hold_stall") stall_cycles = HOLD_STALL_CYCLES;
     if (first_reset < 1) fail($sformatf("+first_reset=%0d is below one cycle", first_reset));
 
     restart_tracking();
     load_case();
     halt_on_error();
+    for (int k = 0; k < expected_count[1]; k++)
+      if (expected_data[1][k][47:40] == 8'd0 && expected_segment[1][k] == 0) readout_records++;
 
     hold_limit = MISSING_TIMEOUT;
-    if (stall_case) hold_limit += STALL_CYCLES;
+    if (stall_case) hold_limit += stall_cycles;
     if (drain_case) hold_limit += DRAIN_INTERVAL * longint'(expected_count[0] + expected_count[1]);
     watchdog_limit = longint'(first_reset + READY_TIMEOUT) + gap_total + reset_total + 4 * longint'(beat_count)
                      + FRAME_CYCLES * longint'(frame_total) + READOUT_ALLOWANCE + hold_limit;
@@ -406,7 +429,7 @@ module burdekin_tb;
     if (resets_case && reset_forecast > cycle && reset_forecast - cycle <= RESET_HOLD && forecast_turn % 3 != 2)
       m_axis_tready <= cycle + 1 == reset_forecast && forecast_turn % 3 == 1;
     else if (random_ready) m_axis_tready <= next_random();
-    else if (stall_case) m_axis_tready <= stall_state != 1 || cycle + 1 >= stall_start + STALL_CYCLES;
+    else if (stall_case) m_axis_tready <= stall_state != 1 || cycle + 1 >= stall_start + stall_cycles;
     else if (drain_case) m_axis_tready <= cycle + 1 - last_take_cycle > DRAIN_INTERVAL;
     else m_axis_tready <= 1'b1;
   end
@@ -488,6 +511,11 @@ module burdekin_tb;
     if (!rst_n && rst_previous) begin
       reset_edges++;
       if (reset_edges > 1) begin
+        if (hold_reset_case && segment == 0) begin
+          hold_reset_cycle = cycle;
+          hold_reset_outstanding = readout_records - next_expected[1];
+          hold_reset_ready = s_axis_tready;
+        end
         if (m_axis_tvalid && m_axis_tready) reset_taken++;
         else if (m_axis_tvalid) reset_offered++;
         else reset_idle++;
@@ -509,7 +537,7 @@ module burdekin_tb;
     end
     if (stall_case && started && stall_state == 0 && rst_n && rst_previous && wake_count < 0 && !s_axis_tready)
       fail("s_axis_tready low before the stall with m_axis_tready high");
-    if (stall_case && stall_state == 1 && cycle >= stall_start + STALL_CYCLES) stall_state = 2;
+    if (stall_case && stall_state == 1 && cycle >= stall_start + stall_cycles) stall_state = 2;
 
     if (!rst_n) armed = 1'b1;
     rst_previous = rst_n;
@@ -583,6 +611,7 @@ module burdekin_tb;
         fail($sformatf("stimulus item %0d not taken for %0d cycles", index, cycle - since));
     end while (!in_transfer);
     s_axis_tvalid = 1'b0;
+    if (window3_index >= 0 && cycle - since > window3_wait) window3_wait = cycle - since;
   endtask
 
   task automatic track_beat(int index);
@@ -627,9 +656,16 @@ module burdekin_tb;
       if (workload_case && index == sustained_first) measuring = 1'b1;
 
       if (item[79:72] == KIND_BEAT) begin
+        // The hold cases need window 3 to start while window 0 is still read out.
+        if (hold_case && !held && window_number == 2 && opens_window(index)) begin
+          window3_index = index;
+          window3_offer_cycle = cycle;
+          window3_outstanding = readout_records - next_expected[1];
+        end
         if (!held) offer(item);
         held = 1'b0;
         wait_taken(index);
+        if (window3_index >= 0 && index == window3_index + 1) window3_taken_cycle = cycle;
         track_beat(index);
         index++;
       end else begin
@@ -693,7 +729,24 @@ module burdekin_tb;
     if (stall_case) begin
       if (stall_state != 2) fail("the result stall never started or never ended");
       halt_on_error();
-      $display("FIGURE stall_backpressure_cycles %0d", input_blocked);
+      if (!hold_case) $display("FIGURE stall_backpressure_cycles %0d", input_blocked);
+    end
+    if (hold_case) begin
+      if (window3_index < 0) fail("no frame started window 3");
+      else if (window3_outstanding <= 0) fail("window 3 started after the readout of window 0 had ended");
+      halt_on_error();
+      $display("BENCH hold: window 3 offered at cycle %0d with %0d of %0d RMS records of window 0 outstanding, longest beat wait after it %0d cycles",
+               window3_offer_cycle, window3_outstanding, readout_records, window3_wait);
+    end
+    if (hold_reset_case) begin
+      if (hold_reset_cycle < 0) fail("no reset after the initial one");
+      else if (window3_taken_cycle < 0 || window3_taken_cycle >= hold_reset_cycle)
+        fail("the reset came before the frame that starts window 3 had transferred");
+      else if (hold_reset_ready) fail("s_axis_tready high at the reset edge, so the input was not held");
+      else if (hold_reset_outstanding <= 0) fail("the reset came after the readout of window 0 had ended");
+      halt_on_error();
+      $display("BENCH hold reset: reset edge at cycle %0d, %0d cycles after the frame that starts window 3 transferred, with s_axis_tready low and %0d of %0d RMS records of window 0 outstanding",
+               hold_reset_cycle, hold_reset_cycle - window3_taken_cycle, hold_reset_outstanding, readout_records);
     end
     if (workload_case) begin
       if (sustained_frames < 2 || first_head_cycle < 0) fail("no sustained frames were measured");

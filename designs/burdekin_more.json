@@ -33,17 +33,17 @@
   "bench": {
     "top": "burdekin_tb",
     "files": [
-      "build/eco1/design/tb/burdekin_tb.sv"
+      "tb/burdekin_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco1/design/tests/cases"
+      "tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=hold_stall +case_dir=build/eco1/design/tests/cases",
-      "+test=hold_fast +case_dir=build/eco1/design/tests/cases",
-      "+test=hold_reset +case_dir=build/eco1/design/tests/cases"
+      "+test=single_channel",
+      "+test=fast_input",
+      "+test=hold_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,17 +6,17 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 *Final layout of release 1.2, the ECO's database of its release run: the six SRAM banks in grey, the units coloured by instance name, clock-tree buffers as black dots, supply straps faint (`make layout-picture` with CHECK_FINAL_RESULTS at the ECO's results; release 1.1's database gives the same picture).*
 
-**Release 1.2: commit 22c6cca.** Signed off: "SIGNOFF PASS burdekin_eco1: 30 passed", with the locked limits compared, the frozen check passed and every goal of the ECO met, and the project's own checks pass. Release 1.2 fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final database: two gates, one delay cell and one antenna diode, with ports, pins, placement and clock tree unchanged and 9 nets rerouted (doc/specification.rst, section "Release 1.2 ECO"). The release run is `make signoff THREADS=8` from a clean clone of that commit with an empty build folder. It rebuilt release 1.1 byte for byte ("SIGNOFF PASS burdekin: 29 passed") before the ECO. After it, `signoff run signoff/burdekin_eco1.toml --release` on the same build ended "SIGNOFF PASS burdekin_eco1: 31 passed" (runs/release_1_2.rst). Later commits add the bench case `hold_reset` to the patch, let `make signoff` run the ECO's extra bench cases at gate level too, and add the records of that run. The RTL, flow stages and ECO script are those of the release commit.
+**Release 1.2: commit 22c6cca.** Signed off: "SIGNOFF PASS burdekin_eco1: 30 passed", with the locked limits compared, the frozen check passed and every goal of the ECO met, and the project's own checks pass. Release 1.2 fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final database: two gates, one delay cell and one antenna diode, with ports, pins, placement and clock tree unchanged and 9 nets rerouted (doc/specification.rst, section "Window-start hold in earlier releases"). The release run is `make signoff THREADS=8` from a clean clone of that commit with an empty build folder. It rebuilt release 1.1 byte for byte ("SIGNOFF PASS burdekin: 29 passed") before the ECO. After it, `signoff run signoff/burdekin_eco1.toml --release` on the same build ended "SIGNOFF PASS burdekin_eco1: 31 passed" (runs/release_1_2.rst). Later commits add the bench case `hold_reset` to the patch, let `make signoff` run the ECO's extra bench cases at gate level too, and add the records of that run. The RTL, flow stages and ECO script are those of the release commit.
 
 **Release 1.1: commit 0e2919d.** Signed off: "SIGNOFF PASS burdekin: 29 passed", with the locked limits compared, and the project's own checks pass. The release run is `make signoff THREADS=8` from a clean checkout of commit 26e8e9c with an empty build folder, repeated at commit 0e2919d in the same clone after the ECO's clock-pin step was widened to the clock gates (runs/release_1_1.rst). The workload power is 39.30 mW against the goal of 50.0 mW. Release 1.1 adds clock gates to the register groups that load seldom (doc/specification.rst, section "Clock gating"). An earlier cut, commit c386346, ended SIGNOFF OPEN on three port-skew items that this release closes.
 
 **Release 1.0: commit 3eb7519.** Signed off by `make signoff` at commit 7c8065b from a clean checkout ("SIGNOFF PASS burdekin: 29 passed"), at 61.74 mW. It stays buildable from its commit, with the limits file of that commit. The locked limits now carry the power goal, so a rebuild of release 1.0 under them fails the lock comparison and that goal (doc/release_notes.rst).
 
-**RTL freeze:** the RTL is frozen again at commit 16d4ab2 ("Sample input back on the free clock"), which ends the clock gating of release 1.1. Release 1.0's RTL was frozen at commit 8ce4cfd. After the freeze, a change of function is made as an ECO on the frozen database, with any RTL change as a patch under eco/ and a sign-off configuration of its own.
+**Head of main: toward release 2.0, not signed off.** Release 2.0 is a new layout of the block from its RTL, at release 1.2's outline and pins, with two changes: the window-start hold of release 1.2 is part of the RTL, bench and cases, and a pool of spare cells is placed so that a later fix can be a metal-only ECO. The RTL is frozen at release 1.2's function (rtl/job_scheduler.sv as release 1.2's patch wrote it). Release 1.1's RTL was frozen at commit 16d4ab2 and release 1.0's at commit 8ce4cfd.
 
 ## Targets
 
-Every figure below comes from the ECO's database in the release 1.2 run (runs/release_1_2.rst), unless the run column names another. Release 1.1's own figures are in its record. The views were written from the ECO's database by `make views-eco1` in the same clone.
+Every figure below comes from the ECO's database in the release 1.2 run (runs/release_1_2.rst), unless the run column names another. Release 1.1's own figures are in its record. The views were written from the ECO's database by `make views-eco1` in the same clone. The make targets in the run column are those of commit 22c6cca.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,19 +55,20 @@ The test command, which CI runs, is
 
     make check
 
-It runs the model and views-check tests, `signoff run signoff/burdekin.toml --only lock,design,bench`, the five-lane bench, the same for release 1.2 on the patched copy (`make eco1-bench`, `signoff run signoff/burdekin_eco1.toml --only lock,design,bench` and its other runs, and `make eco1-bench-lanes5`), mutants and coverage, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
+It runs the model and views-check tests, `signoff run signoff/burdekin.toml --only lock,design,bench`, the bench runs that do not fit in that configuration (`make bench-more`, from designs/burdekin_more.json), the five-lane bench, mutants and coverage, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
 
 The release command is
 
     make signoff THREADS=8
 
-from a clean checkout. It builds release 1.1 to GDS and runs its two timing ECO rounds (flow/eco.mk). Then two branches run side by side. One is release 1.1's whole sign-off with `--record` and the project's own checks (`make own-checks`: four-state reset, floorplan and pins, scan shift through every chain of the final netlist, TopMetal2, clock skew and slew at every corner and mode). The other applies eco/eco1.patch to a copy of the sources, synthesizes the patched RTL for the equivalence check, runs the release 1.2 ECO on release 1.1's final database (eco/eco1.mk, eco/eco1.tcl), and then its whole sign-off (signoff/burdekin_eco1.toml) with `--record`, the bench runs that do not fit in that configuration, and the own checks on the ECO's database (`make own-checks-eco1`). In the release 1.2 run it took 84 minutes to release 1.1's final database and 134 minutes in all, on 8 threads. A stage reruns only when the content of its inputs changes.
+from a clean checkout. It builds the block to GDS, runs the two timing ECO rounds on the routed database (flow/eco.mk), and then the whole sign-off with `--record`, the runs of designs/burdekin_more.json with the bench and at gate level, the five-lane bench, and the project's own checks (`make own-checks`: four-state reset, floorplan and pins, scan shift through every chain of the final netlist, TopMetal2, clock skew and slew at every corner and mode). A stage reruns only when the content of its inputs changes.
+
+Earlier releases are built from their own commits, in a clean clone with an empty build folder and the limits file of that commit, by the same `make signoff THREADS=8`. Release 1.2 (commit 22c6cca) first rebuilds release 1.1 and then applies its ECO (eco/eco1.patch, eco/eco1.mk and signoff/burdekin_eco1.toml of that commit). Release 1.1 is commit 0e2919d and release 1.0 commit 3eb7519. Their RTL differs from the scheduler of the present lock, so the lock item of such a rebuild fails. The scripts under eco/ that remain (free_sites.py, keep_wires.py, changed_nets.py) come from release 1.2's ECO and serve a later one.
 
 Other targets:
 
 - `make views` writes the hand-off views (GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF for each corner and SDC by mode) from the final database and checks them; `make compare-views` sets the Liberty models against the block's own timing (views/README.md).
 - `make clock-paths` reports launch and capture latencies of the worst register-file, tap and bank paths, `make worst-paths` the worst setup and hold paths of each mode and corner, `make gate-enables` the enable slack of every clock gate and the clock arrivals below it, and `make -f flow/flow.mk engine-report` the engine cluster at placement and global route.
-- Release 1.2: `make eco1-design` applies eco/eco1.patch to a copy of the sources in build/eco1/design, `make eco1-bench-release11` runs the new bench cases against release 1.1's own RTL (it must fail), `make views-eco1` writes and compares the views of the ECO's database, `make compare-lef-eco1` sets its LEF against release 1.1's, and `make eco1-changed-nets` counts the nets whose pins or routed shapes differ from release 1.1's.
 - `make model` rebuilds the bench cases from the reference model, and `make -f flow/flow.mk fit-wire-rc` fits the flow's wire RC to sign-off's extraction.
 - `make layout-picture` and `make pin-table` rebuild the picture above and the pin table of the integration notes.
 
