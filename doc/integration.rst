@@ -21,9 +21,11 @@ All stream pins, `clk` and `rst_n` are on the south edge, in the hub's order fro
 #. `m_axis_tready`, `m_axis_tvalid`, `m_axis_tlast`, `m_axis_tuser[0]`, `m_axis_tuser[1]`
 #. `m_axis_tdata[0]` to `m_axis_tdata[63]`
 
-The sample stream lies in the west half and the result stream in the east half, centred on `clk` at x = 1358.40 um. South pins are Metal2 shapes of 0.30 x 2.00 um at a pitch of 5.76 um, from x = 960.96 to 1761.60 um. The scan ports are on the west edge, from south to north `scan_en`, then `scan_in[i]` and `scan_out[i]` for i = 0 to 7. They are Metal3 shapes of 2.00 x 0.30 um at a pitch of 10.08 um, from y = 764.82 to 926.10 um. Every pin shape touches the die edge.
+The sample stream lies in the west half and the result stream in the east half, centred on `clk` at x = 1352.16 um. South pins are Metal2 shapes of 0.30 x 2.00 um at a pitch of 5.76 um, from x = 954.72 to 1755.36 um. The scan ports are on the west edge, from south to north `scan_en`, then `scan_in[i]` and `scan_out[i]` for i = 0 to 7. They are Metal3 shapes of 2.00 x 0.30 um at a pitch of 10.08 um, from y = 761.04 to 922.32 um. Every pin shape touches the die edge.
 
-The table below is the output of `scripts/pin_table.tcl` on the release database, unchanged. It lists the south edge from west to east and then the west edge from south to north. Positions are the centres of the pin shapes, in um from the die's lower-left corner. To rebuild it from another database:
+The positions and tables of this section and of "Supplies" are those of release 1.2's final database, the ECO's database of the release run at commit 22c6cca. Release 1.1 has the same pins and straps. Release 2.0 is a new layout of the block and keeps them, which the drop-in check below holds it to. Up to release 1.2 these notes gave release 1.0's positions (`clk` at 1358.40 um and the west pins from 764.82 um), from its larger die.
+
+The table below is the output of `scripts/pin_table.tcl` on release 1.2's final database, unchanged. It lists the south edge from west to east and then the west edge from south to north. Positions are the centres of the pin shapes, in um from the die's lower-left corner. To rebuild it from another database:
 
 ::
 
@@ -32,175 +34,205 @@ The table below is the output of `scripts/pin_table.tcl` on the release database
 =====  ==================  =========  =====  ======  =======  ======  ===========
 Order  Pin                 Direction  Edge   Layer   x (um)   y (um)  Size (um)
 =====  ==================  =========  =====  ======  =======  ======  ===========
-1      `s_axis_tdata[0]`   input      south  Metal2  960.96   1.00    0.30 x 2.00
-2      `s_axis_tdata[1]`   input      south  Metal2  966.72   1.00    0.30 x 2.00
-3      `s_axis_tdata[2]`   input      south  Metal2  972.48   1.00    0.30 x 2.00
-4      `s_axis_tdata[3]`   input      south  Metal2  978.24   1.00    0.30 x 2.00
-5      `s_axis_tdata[4]`   input      south  Metal2  984.00   1.00    0.30 x 2.00
-6      `s_axis_tdata[5]`   input      south  Metal2  989.76   1.00    0.30 x 2.00
-7      `s_axis_tdata[6]`   input      south  Metal2  995.52   1.00    0.30 x 2.00
-8      `s_axis_tdata[7]`   input      south  Metal2  1001.28  1.00    0.30 x 2.00
-9      `s_axis_tdata[8]`   input      south  Metal2  1007.04  1.00    0.30 x 2.00
-10     `s_axis_tdata[9]`   input      south  Metal2  1012.80  1.00    0.30 x 2.00
-11     `s_axis_tdata[10]`  input      south  Metal2  1018.56  1.00    0.30 x 2.00
-12     `s_axis_tdata[11]`  input      south  Metal2  1024.32  1.00    0.30 x 2.00
-13     `s_axis_tdata[12]`  input      south  Metal2  1030.08  1.00    0.30 x 2.00
-14     `s_axis_tdata[13]`  input      south  Metal2  1035.84  1.00    0.30 x 2.00
-15     `s_axis_tdata[14]`  input      south  Metal2  1041.60  1.00    0.30 x 2.00
-16     `s_axis_tdata[15]`  input      south  Metal2  1047.36  1.00    0.30 x 2.00
-17     `s_axis_tdata[16]`  input      south  Metal2  1053.12  1.00    0.30 x 2.00
-18     `s_axis_tdata[17]`  input      south  Metal2  1058.88  1.00    0.30 x 2.00
-19     `s_axis_tdata[18]`  input      south  Metal2  1064.64  1.00    0.30 x 2.00
-20     `s_axis_tdata[19]`  input      south  Metal2  1070.40  1.00    0.30 x 2.00
-21     `s_axis_tdata[20]`  input      south  Metal2  1076.16  1.00    0.30 x 2.00
-22     `s_axis_tdata[21]`  input      south  Metal2  1081.92  1.00    0.30 x 2.00
-23     `s_axis_tdata[22]`  input      south  Metal2  1087.68  1.00    0.30 x 2.00
-24     `s_axis_tdata[23]`  input      south  Metal2  1093.44  1.00    0.30 x 2.00
-25     `s_axis_tdata[24]`  input      south  Metal2  1099.20  1.00    0.30 x 2.00
-26     `s_axis_tdata[25]`  input      south  Metal2  1104.96  1.00    0.30 x 2.00
-27     `s_axis_tdata[26]`  input      south  Metal2  1110.72  1.00    0.30 x 2.00
-28     `s_axis_tdata[27]`  input      south  Metal2  1116.48  1.00    0.30 x 2.00
-29     `s_axis_tdata[28]`  input      south  Metal2  1122.24  1.00    0.30 x 2.00
-30     `s_axis_tdata[29]`  input      south  Metal2  1128.00  1.00    0.30 x 2.00
-31     `s_axis_tdata[30]`  input      south  Metal2  1133.76  1.00    0.30 x 2.00
-32     `s_axis_tdata[31]`  input      south  Metal2  1139.52  1.00    0.30 x 2.00
-33     `s_axis_tdata[32]`  input      south  Metal2  1145.28  1.00    0.30 x 2.00
-34     `s_axis_tdata[33]`  input      south  Metal2  1151.04  1.00    0.30 x 2.00
-35     `s_axis_tdata[34]`  input      south  Metal2  1156.80  1.00    0.30 x 2.00
-36     `s_axis_tdata[35]`  input      south  Metal2  1162.56  1.00    0.30 x 2.00
-37     `s_axis_tdata[36]`  input      south  Metal2  1168.32  1.00    0.30 x 2.00
-38     `s_axis_tdata[37]`  input      south  Metal2  1174.08  1.00    0.30 x 2.00
-39     `s_axis_tdata[38]`  input      south  Metal2  1179.84  1.00    0.30 x 2.00
-40     `s_axis_tdata[39]`  input      south  Metal2  1185.60  1.00    0.30 x 2.00
-41     `s_axis_tdata[40]`  input      south  Metal2  1191.36  1.00    0.30 x 2.00
-42     `s_axis_tdata[41]`  input      south  Metal2  1197.12  1.00    0.30 x 2.00
-43     `s_axis_tdata[42]`  input      south  Metal2  1202.88  1.00    0.30 x 2.00
-44     `s_axis_tdata[43]`  input      south  Metal2  1208.64  1.00    0.30 x 2.00
-45     `s_axis_tdata[44]`  input      south  Metal2  1214.40  1.00    0.30 x 2.00
-46     `s_axis_tdata[45]`  input      south  Metal2  1220.16  1.00    0.30 x 2.00
-47     `s_axis_tdata[46]`  input      south  Metal2  1225.92  1.00    0.30 x 2.00
-48     `s_axis_tdata[47]`  input      south  Metal2  1231.68  1.00    0.30 x 2.00
-49     `s_axis_tdata[48]`  input      south  Metal2  1237.44  1.00    0.30 x 2.00
-50     `s_axis_tdata[49]`  input      south  Metal2  1243.20  1.00    0.30 x 2.00
-51     `s_axis_tdata[50]`  input      south  Metal2  1248.96  1.00    0.30 x 2.00
-52     `s_axis_tdata[51]`  input      south  Metal2  1254.72  1.00    0.30 x 2.00
-53     `s_axis_tdata[52]`  input      south  Metal2  1260.48  1.00    0.30 x 2.00
-54     `s_axis_tdata[53]`  input      south  Metal2  1266.24  1.00    0.30 x 2.00
-55     `s_axis_tdata[54]`  input      south  Metal2  1272.00  1.00    0.30 x 2.00
-56     `s_axis_tdata[55]`  input      south  Metal2  1277.76  1.00    0.30 x 2.00
-57     `s_axis_tdata[56]`  input      south  Metal2  1283.52  1.00    0.30 x 2.00
-58     `s_axis_tdata[57]`  input      south  Metal2  1289.28  1.00    0.30 x 2.00
-59     `s_axis_tdata[58]`  input      south  Metal2  1295.04  1.00    0.30 x 2.00
-60     `s_axis_tdata[59]`  input      south  Metal2  1300.80  1.00    0.30 x 2.00
-61     `s_axis_tdata[60]`  input      south  Metal2  1306.56  1.00    0.30 x 2.00
-62     `s_axis_tdata[61]`  input      south  Metal2  1312.32  1.00    0.30 x 2.00
-63     `s_axis_tdata[62]`  input      south  Metal2  1318.08  1.00    0.30 x 2.00
-64     `s_axis_tdata[63]`  input      south  Metal2  1323.84  1.00    0.30 x 2.00
-65     `s_axis_tuser[0]`   input      south  Metal2  1329.60  1.00    0.30 x 2.00
-66     `s_axis_tuser[1]`   input      south  Metal2  1335.36  1.00    0.30 x 2.00
-67     `s_axis_tlast`      input      south  Metal2  1341.12  1.00    0.30 x 2.00
-68     `s_axis_tvalid`     input      south  Metal2  1346.88  1.00    0.30 x 2.00
-69     `s_axis_tready`     output     south  Metal2  1352.64  1.00    0.30 x 2.00
-70     `clk`               input      south  Metal2  1358.40  1.00    0.30 x 2.00
-71     `rst_n`             input      south  Metal2  1364.16  1.00    0.30 x 2.00
-72     `m_axis_tready`     input      south  Metal2  1369.92  1.00    0.30 x 2.00
-73     `m_axis_tvalid`     output     south  Metal2  1375.68  1.00    0.30 x 2.00
-74     `m_axis_tlast`      output     south  Metal2  1381.44  1.00    0.30 x 2.00
-75     `m_axis_tuser[0]`   output     south  Metal2  1387.20  1.00    0.30 x 2.00
-76     `m_axis_tuser[1]`   output     south  Metal2  1392.96  1.00    0.30 x 2.00
-77     `m_axis_tdata[0]`   output     south  Metal2  1398.72  1.00    0.30 x 2.00
-78     `m_axis_tdata[1]`   output     south  Metal2  1404.48  1.00    0.30 x 2.00
-79     `m_axis_tdata[2]`   output     south  Metal2  1410.24  1.00    0.30 x 2.00
-80     `m_axis_tdata[3]`   output     south  Metal2  1416.00  1.00    0.30 x 2.00
-81     `m_axis_tdata[4]`   output     south  Metal2  1421.76  1.00    0.30 x 2.00
-82     `m_axis_tdata[5]`   output     south  Metal2  1427.52  1.00    0.30 x 2.00
-83     `m_axis_tdata[6]`   output     south  Metal2  1433.28  1.00    0.30 x 2.00
-84     `m_axis_tdata[7]`   output     south  Metal2  1439.04  1.00    0.30 x 2.00
-85     `m_axis_tdata[8]`   output     south  Metal2  1444.80  1.00    0.30 x 2.00
-86     `m_axis_tdata[9]`   output     south  Metal2  1450.56  1.00    0.30 x 2.00
-87     `m_axis_tdata[10]`  output     south  Metal2  1456.32  1.00    0.30 x 2.00
-88     `m_axis_tdata[11]`  output     south  Metal2  1462.08  1.00    0.30 x 2.00
-89     `m_axis_tdata[12]`  output     south  Metal2  1467.84  1.00    0.30 x 2.00
-90     `m_axis_tdata[13]`  output     south  Metal2  1473.60  1.00    0.30 x 2.00
-91     `m_axis_tdata[14]`  output     south  Metal2  1479.36  1.00    0.30 x 2.00
-92     `m_axis_tdata[15]`  output     south  Metal2  1485.12  1.00    0.30 x 2.00
-93     `m_axis_tdata[16]`  output     south  Metal2  1490.88  1.00    0.30 x 2.00
-94     `m_axis_tdata[17]`  output     south  Metal2  1496.64  1.00    0.30 x 2.00
-95     `m_axis_tdata[18]`  output     south  Metal2  1502.40  1.00    0.30 x 2.00
-96     `m_axis_tdata[19]`  output     south  Metal2  1508.16  1.00    0.30 x 2.00
-97     `m_axis_tdata[20]`  output     south  Metal2  1513.92  1.00    0.30 x 2.00
-98     `m_axis_tdata[21]`  output     south  Metal2  1519.68  1.00    0.30 x 2.00
-99     `m_axis_tdata[22]`  output     south  Metal2  1525.44  1.00    0.30 x 2.00
-100    `m_axis_tdata[23]`  output     south  Metal2  1531.20  1.00    0.30 x 2.00
-101    `m_axis_tdata[24]`  output     south  Metal2  1536.96  1.00    0.30 x 2.00
-102    `m_axis_tdata[25]`  output     south  Metal2  1542.72  1.00    0.30 x 2.00
-103    `m_axis_tdata[26]`  output     south  Metal2  1548.48  1.00    0.30 x 2.00
-104    `m_axis_tdata[27]`  output     south  Metal2  1554.24  1.00    0.30 x 2.00
-105    `m_axis_tdata[28]`  output     south  Metal2  1560.00  1.00    0.30 x 2.00
-106    `m_axis_tdata[29]`  output     south  Metal2  1565.76  1.00    0.30 x 2.00
-107    `m_axis_tdata[30]`  output     south  Metal2  1571.52  1.00    0.30 x 2.00
-108    `m_axis_tdata[31]`  output     south  Metal2  1577.28  1.00    0.30 x 2.00
-109    `m_axis_tdata[32]`  output     south  Metal2  1583.04  1.00    0.30 x 2.00
-110    `m_axis_tdata[33]`  output     south  Metal2  1588.80  1.00    0.30 x 2.00
-111    `m_axis_tdata[34]`  output     south  Metal2  1594.56  1.00    0.30 x 2.00
-112    `m_axis_tdata[35]`  output     south  Metal2  1600.32  1.00    0.30 x 2.00
-113    `m_axis_tdata[36]`  output     south  Metal2  1606.08  1.00    0.30 x 2.00
-114    `m_axis_tdata[37]`  output     south  Metal2  1611.84  1.00    0.30 x 2.00
-115    `m_axis_tdata[38]`  output     south  Metal2  1617.60  1.00    0.30 x 2.00
-116    `m_axis_tdata[39]`  output     south  Metal2  1623.36  1.00    0.30 x 2.00
-117    `m_axis_tdata[40]`  output     south  Metal2  1629.12  1.00    0.30 x 2.00
-118    `m_axis_tdata[41]`  output     south  Metal2  1634.88  1.00    0.30 x 2.00
-119    `m_axis_tdata[42]`  output     south  Metal2  1640.64  1.00    0.30 x 2.00
-120    `m_axis_tdata[43]`  output     south  Metal2  1646.40  1.00    0.30 x 2.00
-121    `m_axis_tdata[44]`  output     south  Metal2  1652.16  1.00    0.30 x 2.00
-122    `m_axis_tdata[45]`  output     south  Metal2  1657.92  1.00    0.30 x 2.00
-123    `m_axis_tdata[46]`  output     south  Metal2  1663.68  1.00    0.30 x 2.00
-124    `m_axis_tdata[47]`  output     south  Metal2  1669.44  1.00    0.30 x 2.00
-125    `m_axis_tdata[48]`  output     south  Metal2  1675.20  1.00    0.30 x 2.00
-126    `m_axis_tdata[49]`  output     south  Metal2  1680.96  1.00    0.30 x 2.00
-127    `m_axis_tdata[50]`  output     south  Metal2  1686.72  1.00    0.30 x 2.00
-128    `m_axis_tdata[51]`  output     south  Metal2  1692.48  1.00    0.30 x 2.00
-129    `m_axis_tdata[52]`  output     south  Metal2  1698.24  1.00    0.30 x 2.00
-130    `m_axis_tdata[53]`  output     south  Metal2  1704.00  1.00    0.30 x 2.00
-131    `m_axis_tdata[54]`  output     south  Metal2  1709.76  1.00    0.30 x 2.00
-132    `m_axis_tdata[55]`  output     south  Metal2  1715.52  1.00    0.30 x 2.00
-133    `m_axis_tdata[56]`  output     south  Metal2  1721.28  1.00    0.30 x 2.00
-134    `m_axis_tdata[57]`  output     south  Metal2  1727.04  1.00    0.30 x 2.00
-135    `m_axis_tdata[58]`  output     south  Metal2  1732.80  1.00    0.30 x 2.00
-136    `m_axis_tdata[59]`  output     south  Metal2  1738.56  1.00    0.30 x 2.00
-137    `m_axis_tdata[60]`  output     south  Metal2  1744.32  1.00    0.30 x 2.00
-138    `m_axis_tdata[61]`  output     south  Metal2  1750.08  1.00    0.30 x 2.00
-139    `m_axis_tdata[62]`  output     south  Metal2  1755.84  1.00    0.30 x 2.00
-140    `m_axis_tdata[63]`  output     south  Metal2  1761.60  1.00    0.30 x 2.00
-141    `scan_en`           input      west   Metal3  1.00     764.82  2.00 x 0.30
-142    `scan_in[0]`        input      west   Metal3  1.00     774.90  2.00 x 0.30
-143    `scan_out[0]`       output     west   Metal3  1.00     784.98  2.00 x 0.30
-144    `scan_in[1]`        input      west   Metal3  1.00     795.06  2.00 x 0.30
-145    `scan_out[1]`       output     west   Metal3  1.00     805.14  2.00 x 0.30
-146    `scan_in[2]`        input      west   Metal3  1.00     815.22  2.00 x 0.30
-147    `scan_out[2]`       output     west   Metal3  1.00     825.30  2.00 x 0.30
-148    `scan_in[3]`        input      west   Metal3  1.00     835.38  2.00 x 0.30
-149    `scan_out[3]`       output     west   Metal3  1.00     845.46  2.00 x 0.30
-150    `scan_in[4]`        input      west   Metal3  1.00     855.54  2.00 x 0.30
-151    `scan_out[4]`       output     west   Metal3  1.00     865.62  2.00 x 0.30
-152    `scan_in[5]`        input      west   Metal3  1.00     875.70  2.00 x 0.30
-153    `scan_out[5]`       output     west   Metal3  1.00     885.78  2.00 x 0.30
-154    `scan_in[6]`        input      west   Metal3  1.00     895.86  2.00 x 0.30
-155    `scan_out[6]`       output     west   Metal3  1.00     905.94  2.00 x 0.30
-156    `scan_in[7]`        input      west   Metal3  1.00     916.02  2.00 x 0.30
-157    `scan_out[7]`       output     west   Metal3  1.00     926.10  2.00 x 0.30
+1      `s_axis_tdata[0]`   input      south  Metal2  954.72   1.00    0.30 x 2.00
+2      `s_axis_tdata[1]`   input      south  Metal2  960.48   1.00    0.30 x 2.00
+3      `s_axis_tdata[2]`   input      south  Metal2  966.24   1.00    0.30 x 2.00
+4      `s_axis_tdata[3]`   input      south  Metal2  972.00   1.00    0.30 x 2.00
+5      `s_axis_tdata[4]`   input      south  Metal2  977.76   1.00    0.30 x 2.00
+6      `s_axis_tdata[5]`   input      south  Metal2  983.52   1.00    0.30 x 2.00
+7      `s_axis_tdata[6]`   input      south  Metal2  989.28   1.00    0.30 x 2.00
+8      `s_axis_tdata[7]`   input      south  Metal2  995.04   1.00    0.30 x 2.00
+9      `s_axis_tdata[8]`   input      south  Metal2  1000.80  1.00    0.30 x 2.00
+10     `s_axis_tdata[9]`   input      south  Metal2  1006.56  1.00    0.30 x 2.00
+11     `s_axis_tdata[10]`  input      south  Metal2  1012.32  1.00    0.30 x 2.00
+12     `s_axis_tdata[11]`  input      south  Metal2  1018.08  1.00    0.30 x 2.00
+13     `s_axis_tdata[12]`  input      south  Metal2  1023.84  1.00    0.30 x 2.00
+14     `s_axis_tdata[13]`  input      south  Metal2  1029.60  1.00    0.30 x 2.00
+15     `s_axis_tdata[14]`  input      south  Metal2  1035.36  1.00    0.30 x 2.00
+16     `s_axis_tdata[15]`  input      south  Metal2  1041.12  1.00    0.30 x 2.00
+17     `s_axis_tdata[16]`  input      south  Metal2  1046.88  1.00    0.30 x 2.00
+18     `s_axis_tdata[17]`  input      south  Metal2  1052.64  1.00    0.30 x 2.00
+19     `s_axis_tdata[18]`  input      south  Metal2  1058.40  1.00    0.30 x 2.00
+20     `s_axis_tdata[19]`  input      south  Metal2  1064.16  1.00    0.30 x 2.00
+21     `s_axis_tdata[20]`  input      south  Metal2  1069.92  1.00    0.30 x 2.00
+22     `s_axis_tdata[21]`  input      south  Metal2  1075.68  1.00    0.30 x 2.00
+23     `s_axis_tdata[22]`  input      south  Metal2  1081.44  1.00    0.30 x 2.00
+24     `s_axis_tdata[23]`  input      south  Metal2  1087.20  1.00    0.30 x 2.00
+25     `s_axis_tdata[24]`  input      south  Metal2  1092.96  1.00    0.30 x 2.00
+26     `s_axis_tdata[25]`  input      south  Metal2  1098.72  1.00    0.30 x 2.00
+27     `s_axis_tdata[26]`  input      south  Metal2  1104.48  1.00    0.30 x 2.00
+28     `s_axis_tdata[27]`  input      south  Metal2  1110.24  1.00    0.30 x 2.00
+29     `s_axis_tdata[28]`  input      south  Metal2  1116.00  1.00    0.30 x 2.00
+30     `s_axis_tdata[29]`  input      south  Metal2  1121.76  1.00    0.30 x 2.00
+31     `s_axis_tdata[30]`  input      south  Metal2  1127.52  1.00    0.30 x 2.00
+32     `s_axis_tdata[31]`  input      south  Metal2  1133.28  1.00    0.30 x 2.00
+33     `s_axis_tdata[32]`  input      south  Metal2  1139.04  1.00    0.30 x 2.00
+34     `s_axis_tdata[33]`  input      south  Metal2  1144.80  1.00    0.30 x 2.00
+35     `s_axis_tdata[34]`  input      south  Metal2  1150.56  1.00    0.30 x 2.00
+36     `s_axis_tdata[35]`  input      south  Metal2  1156.32  1.00    0.30 x 2.00
+37     `s_axis_tdata[36]`  input      south  Metal2  1162.08  1.00    0.30 x 2.00
+38     `s_axis_tdata[37]`  input      south  Metal2  1167.84  1.00    0.30 x 2.00
+39     `s_axis_tdata[38]`  input      south  Metal2  1173.60  1.00    0.30 x 2.00
+40     `s_axis_tdata[39]`  input      south  Metal2  1179.36  1.00    0.30 x 2.00
+41     `s_axis_tdata[40]`  input      south  Metal2  1185.12  1.00    0.30 x 2.00
+42     `s_axis_tdata[41]`  input      south  Metal2  1190.88  1.00    0.30 x 2.00
+43     `s_axis_tdata[42]`  input      south  Metal2  1196.64  1.00    0.30 x 2.00
+44     `s_axis_tdata[43]`  input      south  Metal2  1202.40  1.00    0.30 x 2.00
+45     `s_axis_tdata[44]`  input      south  Metal2  1208.16  1.00    0.30 x 2.00
+46     `s_axis_tdata[45]`  input      south  Metal2  1213.92  1.00    0.30 x 2.00
+47     `s_axis_tdata[46]`  input      south  Metal2  1219.68  1.00    0.30 x 2.00
+48     `s_axis_tdata[47]`  input      south  Metal2  1225.44  1.00    0.30 x 2.00
+49     `s_axis_tdata[48]`  input      south  Metal2  1231.20  1.00    0.30 x 2.00
+50     `s_axis_tdata[49]`  input      south  Metal2  1236.96  1.00    0.30 x 2.00
+51     `s_axis_tdata[50]`  input      south  Metal2  1242.72  1.00    0.30 x 2.00
+52     `s_axis_tdata[51]`  input      south  Metal2  1248.48  1.00    0.30 x 2.00
+53     `s_axis_tdata[52]`  input      south  Metal2  1254.24  1.00    0.30 x 2.00
+54     `s_axis_tdata[53]`  input      south  Metal2  1260.00  1.00    0.30 x 2.00
+55     `s_axis_tdata[54]`  input      south  Metal2  1265.76  1.00    0.30 x 2.00
+56     `s_axis_tdata[55]`  input      south  Metal2  1271.52  1.00    0.30 x 2.00
+57     `s_axis_tdata[56]`  input      south  Metal2  1277.28  1.00    0.30 x 2.00
+58     `s_axis_tdata[57]`  input      south  Metal2  1283.04  1.00    0.30 x 2.00
+59     `s_axis_tdata[58]`  input      south  Metal2  1288.80  1.00    0.30 x 2.00
+60     `s_axis_tdata[59]`  input      south  Metal2  1294.56  1.00    0.30 x 2.00
+61     `s_axis_tdata[60]`  input      south  Metal2  1300.32  1.00    0.30 x 2.00
+62     `s_axis_tdata[61]`  input      south  Metal2  1306.08  1.00    0.30 x 2.00
+63     `s_axis_tdata[62]`  input      south  Metal2  1311.84  1.00    0.30 x 2.00
+64     `s_axis_tdata[63]`  input      south  Metal2  1317.60  1.00    0.30 x 2.00
+65     `s_axis_tuser[0]`   input      south  Metal2  1323.36  1.00    0.30 x 2.00
+66     `s_axis_tuser[1]`   input      south  Metal2  1329.12  1.00    0.30 x 2.00
+67     `s_axis_tlast`      input      south  Metal2  1334.88  1.00    0.30 x 2.00
+68     `s_axis_tvalid`     input      south  Metal2  1340.64  1.00    0.30 x 2.00
+69     `s_axis_tready`     output     south  Metal2  1346.40  1.00    0.30 x 2.00
+70     `clk`               input      south  Metal2  1352.16  1.00    0.30 x 2.00
+71     `rst_n`             input      south  Metal2  1357.92  1.00    0.30 x 2.00
+72     `m_axis_tready`     input      south  Metal2  1363.68  1.00    0.30 x 2.00
+73     `m_axis_tvalid`     output     south  Metal2  1369.44  1.00    0.30 x 2.00
+74     `m_axis_tlast`      output     south  Metal2  1375.20  1.00    0.30 x 2.00
+75     `m_axis_tuser[0]`   output     south  Metal2  1380.96  1.00    0.30 x 2.00
+76     `m_axis_tuser[1]`   output     south  Metal2  1386.72  1.00    0.30 x 2.00
+77     `m_axis_tdata[0]`   output     south  Metal2  1392.48  1.00    0.30 x 2.00
+78     `m_axis_tdata[1]`   output     south  Metal2  1398.24  1.00    0.30 x 2.00
+79     `m_axis_tdata[2]`   output     south  Metal2  1404.00  1.00    0.30 x 2.00
+80     `m_axis_tdata[3]`   output     south  Metal2  1409.76  1.00    0.30 x 2.00
+81     `m_axis_tdata[4]`   output     south  Metal2  1415.52  1.00    0.30 x 2.00
+82     `m_axis_tdata[5]`   output     south  Metal2  1421.28  1.00    0.30 x 2.00
+83     `m_axis_tdata[6]`   output     south  Metal2  1427.04  1.00    0.30 x 2.00
+84     `m_axis_tdata[7]`   output     south  Metal2  1432.80  1.00    0.30 x 2.00
+85     `m_axis_tdata[8]`   output     south  Metal2  1438.56  1.00    0.30 x 2.00
+86     `m_axis_tdata[9]`   output     south  Metal2  1444.32  1.00    0.30 x 2.00
+87     `m_axis_tdata[10]`  output     south  Metal2  1450.08  1.00    0.30 x 2.00
+88     `m_axis_tdata[11]`  output     south  Metal2  1455.84  1.00    0.30 x 2.00
+89     `m_axis_tdata[12]`  output     south  Metal2  1461.60  1.00    0.30 x 2.00
+90     `m_axis_tdata[13]`  output     south  Metal2  1467.36  1.00    0.30 x 2.00
+91     `m_axis_tdata[14]`  output     south  Metal2  1473.12  1.00    0.30 x 2.00
+92     `m_axis_tdata[15]`  output     south  Metal2  1478.88  1.00    0.30 x 2.00
+93     `m_axis_tdata[16]`  output     south  Metal2  1484.64  1.00    0.30 x 2.00
+94     `m_axis_tdata[17]`  output     south  Metal2  1490.40  1.00    0.30 x 2.00
+95     `m_axis_tdata[18]`  output     south  Metal2  1496.16  1.00    0.30 x 2.00
+96     `m_axis_tdata[19]`  output     south  Metal2  1501.92  1.00    0.30 x 2.00
+97     `m_axis_tdata[20]`  output     south  Metal2  1507.68  1.00    0.30 x 2.00
+98     `m_axis_tdata[21]`  output     south  Metal2  1513.44  1.00    0.30 x 2.00
+99     `m_axis_tdata[22]`  output     south  Metal2  1519.20  1.00    0.30 x 2.00
+100    `m_axis_tdata[23]`  output     south  Metal2  1524.96  1.00    0.30 x 2.00
+101    `m_axis_tdata[24]`  output     south  Metal2  1530.72  1.00    0.30 x 2.00
+102    `m_axis_tdata[25]`  output     south  Metal2  1536.48  1.00    0.30 x 2.00
+103    `m_axis_tdata[26]`  output     south  Metal2  1542.24  1.00    0.30 x 2.00
+104    `m_axis_tdata[27]`  output     south  Metal2  1548.00  1.00    0.30 x 2.00
+105    `m_axis_tdata[28]`  output     south  Metal2  1553.76  1.00    0.30 x 2.00
+106    `m_axis_tdata[29]`  output     south  Metal2  1559.52  1.00    0.30 x 2.00
+107    `m_axis_tdata[30]`  output     south  Metal2  1565.28  1.00    0.30 x 2.00
+108    `m_axis_tdata[31]`  output     south  Metal2  1571.04  1.00    0.30 x 2.00
+109    `m_axis_tdata[32]`  output     south  Metal2  1576.80  1.00    0.30 x 2.00
+110    `m_axis_tdata[33]`  output     south  Metal2  1582.56  1.00    0.30 x 2.00
+111    `m_axis_tdata[34]`  output     south  Metal2  1588.32  1.00    0.30 x 2.00
+112    `m_axis_tdata[35]`  output     south  Metal2  1594.08  1.00    0.30 x 2.00
+113    `m_axis_tdata[36]`  output     south  Metal2  1599.84  1.00    0.30 x 2.00
+114    `m_axis_tdata[37]`  output     south  Metal2  1605.60  1.00    0.30 x 2.00
+115    `m_axis_tdata[38]`  output     south  Metal2  1611.36  1.00    0.30 x 2.00
+116    `m_axis_tdata[39]`  output     south  Metal2  1617.12  1.00    0.30 x 2.00
+117    `m_axis_tdata[40]`  output     south  Metal2  1622.88  1.00    0.30 x 2.00
+118    `m_axis_tdata[41]`  output     south  Metal2  1628.64  1.00    0.30 x 2.00
+119    `m_axis_tdata[42]`  output     south  Metal2  1634.40  1.00    0.30 x 2.00
+120    `m_axis_tdata[43]`  output     south  Metal2  1640.16  1.00    0.30 x 2.00
+121    `m_axis_tdata[44]`  output     south  Metal2  1645.92  1.00    0.30 x 2.00
+122    `m_axis_tdata[45]`  output     south  Metal2  1651.68  1.00    0.30 x 2.00
+123    `m_axis_tdata[46]`  output     south  Metal2  1657.44  1.00    0.30 x 2.00
+124    `m_axis_tdata[47]`  output     south  Metal2  1663.20  1.00    0.30 x 2.00
+125    `m_axis_tdata[48]`  output     south  Metal2  1668.96  1.00    0.30 x 2.00
+126    `m_axis_tdata[49]`  output     south  Metal2  1674.72  1.00    0.30 x 2.00
+127    `m_axis_tdata[50]`  output     south  Metal2  1680.48  1.00    0.30 x 2.00
+128    `m_axis_tdata[51]`  output     south  Metal2  1686.24  1.00    0.30 x 2.00
+129    `m_axis_tdata[52]`  output     south  Metal2  1692.00  1.00    0.30 x 2.00
+130    `m_axis_tdata[53]`  output     south  Metal2  1697.76  1.00    0.30 x 2.00
+131    `m_axis_tdata[54]`  output     south  Metal2  1703.52  1.00    0.30 x 2.00
+132    `m_axis_tdata[55]`  output     south  Metal2  1709.28  1.00    0.30 x 2.00
+133    `m_axis_tdata[56]`  output     south  Metal2  1715.04  1.00    0.30 x 2.00
+134    `m_axis_tdata[57]`  output     south  Metal2  1720.80  1.00    0.30 x 2.00
+135    `m_axis_tdata[58]`  output     south  Metal2  1726.56  1.00    0.30 x 2.00
+136    `m_axis_tdata[59]`  output     south  Metal2  1732.32  1.00    0.30 x 2.00
+137    `m_axis_tdata[60]`  output     south  Metal2  1738.08  1.00    0.30 x 2.00
+138    `m_axis_tdata[61]`  output     south  Metal2  1743.84  1.00    0.30 x 2.00
+139    `m_axis_tdata[62]`  output     south  Metal2  1749.60  1.00    0.30 x 2.00
+140    `m_axis_tdata[63]`  output     south  Metal2  1755.36  1.00    0.30 x 2.00
+141    `scan_en`           input      west   Metal3  1.00     761.04  2.00 x 0.30
+142    `scan_in[0]`        input      west   Metal3  1.00     771.12  2.00 x 0.30
+143    `scan_out[0]`       output     west   Metal3  1.00     781.20  2.00 x 0.30
+144    `scan_in[1]`        input      west   Metal3  1.00     791.28  2.00 x 0.30
+145    `scan_out[1]`       output     west   Metal3  1.00     801.36  2.00 x 0.30
+146    `scan_in[2]`        input      west   Metal3  1.00     811.44  2.00 x 0.30
+147    `scan_out[2]`       output     west   Metal3  1.00     821.52  2.00 x 0.30
+148    `scan_in[3]`        input      west   Metal3  1.00     831.60  2.00 x 0.30
+149    `scan_out[3]`       output     west   Metal3  1.00     841.68  2.00 x 0.30
+150    `scan_in[4]`        input      west   Metal3  1.00     851.76  2.00 x 0.30
+151    `scan_out[4]`       output     west   Metal3  1.00     861.84  2.00 x 0.30
+152    `scan_in[5]`        input      west   Metal3  1.00     871.92  2.00 x 0.30
+153    `scan_out[5]`       output     west   Metal3  1.00     882.00  2.00 x 0.30
+154    `scan_in[6]`        input      west   Metal3  1.00     892.08  2.00 x 0.30
+155    `scan_out[6]`       output     west   Metal3  1.00     902.16  2.00 x 0.30
+156    `scan_in[7]`        input      west   Metal3  1.00     912.24  2.00 x 0.30
+157    `scan_out[7]`       output     west   Metal3  1.00     922.32  2.00 x 0.30
 =====  ==================  =========  =====  ======  =======  ======  ===========
+
+Drop-in at release 1.2's outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 must drop into the chip where release 1.2 sits. It keeps the die (2710.08 x 1693.44 um), the core (2673.60 x 1670.76 um, 5,570 sites by 442 rows), every pin shape, the pin order on each edge, the supply straps and the placement of the six SRAM banks. flow/dropin/release_1_2.txt holds these facts, one a line and in a fixed order, as `scripts/pin_table.tcl` wrote them from release 1.2's final database. Rectangles are given as x1 y1 x2 y2 in um from the die origin.
+
+=====  =============================================  =====
+Fact   Fields                                         Lines
+=====  =============================================  =====
+die    rectangle                                      1
+core   rectangle                                      1
+pin    name, direction, edge, layer, rectangle        157
+order  edge, position from the west or south, name    157
+strap  net, layer, rectangle                          71
+macro  instance, master, origin, orientation          6
+=====  =============================================  =====
+
+The drop-in check, scripts/check_dropin.py, writes the same facts from a final database through `scripts/pin_table.tcl` and compares them with the reference:
+
+::
+
+    python3 scripts/check_dropin.py --odb build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb \
+      --reference flow/dropin/release_1_2.txt --work build/checks/dropin
+
+It prints every fact that differs and the number of facts compared, and exits 1 on any difference. A missing file, a database that openroad cannot read and a line that is not a fact fail the check as well. Release 1.1's final database, as rebuilt in release 1.2's run, and release 1.2's own both pass ("PASS: drop-in, 393 facts compared, 0 differences"). The reference is written again only for a new outline, with
+
+::
+
+    PIN_ODB=path/6_final.odb PIN_REFERENCE=flow/dropin/release_1_2.txt PIN_RELEASE=1.2 PIN_COMMIT=22c6cca \
+      openroad -no_init -no_splash -exit scripts/pin_table.tcl
 
 Supplies
 --------
 
-The block has one supply net, VDD at 1.2 V, and one ground net, VSS. Its supply pins are the vertical TopMetal1 straps of its grid, 6 um wide across the full core height, VDD and VSS alternating 37.8 um apart. The second table of `scripts/pin_table.tcl` gives them:
+The block has one supply net, VDD at 1.2 V, and one ground net, VSS. Its supply pins are the vertical TopMetal1 straps of its grid, 6 um wide across the full core height, VDD and VSS alternating 37.8 um apart. The second table of `scripts/pin_table.tcl` gives them for release 1.2's final database, and release 2.0 keeps every strap shape:
 
 =====  ======  =========  ======  ==========  ==========  =================  ================
 Pin    Use     Layer      Straps  Width (um)  Pitch (um)  x of centres (um)  y (um)
 =====  ======  =========  ======  ==========  ==========  =================  ================
-`VDD`  power   TopMetal1  36      6.00        75.60       31.84 to 2677.84   11.12 to 1689.88
-`VSS`  ground  TopMetal1  35      6.00        75.60       69.64 to 2640.04   10.71 to 1690.29
+`VDD`  power   TopMetal1  36      6.00        75.60       31.84 to 2677.84   11.12 to 1682.32
+`VSS`  ground  TopMetal1  35      6.00        75.60       69.64 to 2640.04   10.71 to 1682.73
 =====  ======  =========  ======  ==========  ==========  =================  ================
 
 Inside the block, the Metal1 rails of the cell rows reach the straps by via stacks at every crossing. Each bank has its own Metal5 straps across its Metal4 supply pins (VDD!, VDDARRAY! and VSS!, all joined to VDD and VSS), which connect up to the TopMetal1 straps. No other supply is brought out.

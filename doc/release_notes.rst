@@ -20,7 +20,7 @@ A first release run, without the step that gives unchanged clock nets their wire
 What changed
 ~~~~~~~~~~~~
 
-- `job_scheduler`: `frame_take` gains `!(starts_window && pending_valid)`, and `window_hold` gains `!pending_valid` (specification, sections "Releases" and "Release 1.2 ECO"). The integration notes list the new reason for `s_axis_tready` low. At one frame per 200 cycles with channels enabled it never occurs.
+- `job_scheduler`: `frame_take` gains `!(starts_window && pending_valid)`, and `window_hold` gains `!pending_valid` (specification, sections "Releases" and "Window-start hold in earlier releases"). The integration notes list the new reason for `s_axis_tready` low. At one frame per 200 cycles with channels enabled it never occurs.
 - The ECO (eco/eco1.tcl) finds the frame-take logic by query, places the new cells on fillers with no wire over them, and repairs the one hold path under 0.05 ns at the fast corner, which was release 1.1's +0.010 ns.
 - Tests in the patch: bench cases `hold_stall` and `hold_fast`, which fail on release 1.1's RTL, and three RTL assertions (verification plan, section "Release 1.2"). The case `hold_reset`, a reset during the wait, joined the patch after the release commit.
 - Sign-off configuration signoff/burdekin_eco1.toml, with release 1.1's final database as the frozen start and goals on the ECO's cells, nets and hold slack.
@@ -48,6 +48,11 @@ Open items
 - The Liberty models of release 1.2 match release 1.1's within 2 ps, except the clock-to-output of `scan_out[4]`, up to 0.128 ns shorter at slow. The models still carry no OCV derate.
 - `hold_reset` is not part of the release run. It passed on RTL and at gate level on the ECO's netlists after it. No run reaches the state of design review row E2, and fault coverage is not measured.
 - The open items of release 1.1 other than its hold margin still stand.
+
+Known errors
+~~~~~~~~~~~~
+
+- The integration notes of this release give release 1.0's pin positions, from its die of 2722.08 x 1701.00 um: `clk` at x = 1358.40 um and the west pins from y = 764.82 um. The layout has `clk` at 1352.16 um and the west pins from 761.04 um, so every south pin lies 6.24 um further west and every west pin 3.78 um further south than the notes' pin table says. Their strap table also ends the straps at y = 1689.88 um (VDD) and 1690.29 um (VSS), where the layout ends them at 1682.32 and 1682.73 um. The integration notes now give the pins and straps of release 1.2's final database.
 
 Release 1.1
 -----------
@@ -108,6 +113,11 @@ Open items
 - A buffer that the flow inserts on a net inside a module carries the module's path twice in its name. The views work around it, and the flow's naming is unchanged in this release.
 - Sign-off was run without its `--release` option.
 - Not delivered or not checked: a scan DEF or test patterns, density in DRC, power at corners other than typical, dynamic IR drop.
+
+Known errors
+~~~~~~~~~~~~
+
+- The integration notes of this release give release 1.0's pin positions: `clk` at x = 1358.40 um and the west pins from y = 764.82 um, where the layout has 1352.16 and 761.04 um. The straps are also given as ending at y = 1689.88 um (VDD) and 1690.29 um (VSS) instead of 1682.32 and 1682.73 um. Release 1.1's pins and straps equal release 1.2's, which the integration notes now give.
 
 Release 1.0
 -----------

@@ -51,8 +51,14 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set utilization $::env(CORE_UTILIZATION_TARGET)
 set aspect $::env(CORE_ASPECT)
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set derived_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set derived_width [expr {ceil($aspect * $derived_height / $site_width) * $site_width}]
+
+# RELEASED OUTLINE
+# The chip floorplan holds the macro at release 1.2's outline, so the core is fixed at its 5,570 sites by 442
+# rows instead of following the netlist's area. A row more or less would move every south pin.
+set core_width [expr {5570 * $site_width}]
+set core_height [expr {442 * $row_height}]
 
 # Three rows of margin for the pins, and a side margin in the same proportion as the core.
 set margin_y [expr {3 * $row_height}]
@@ -64,3 +70,4 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" [expr {2 * $margin_x + $core_width}]
 puts [format "Outline: cells %.0f um2, scan growth %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
   $cell_area $scan_area $macro_area $core_width $core_height \
   [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Outline: the netlist alone would give a core of %.2f x %.2f um" $derived_width $derived_height]

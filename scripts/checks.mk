@@ -6,7 +6,7 @@ CHECK_FINAL_RESULTS ?= build/flow/results/ihp-sg13g2/burdekin/eco
 PYTHON_EXE ?= python3
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: check-scan-shift check-scan-shift-final check-xprop check-outline check-topmetal2 check-clock-skew clock-paths worst-paths gate-enables checks-placed checks-final own-checks
+.PHONY: check-scan-shift check-scan-shift-final check-xprop check-outline check-topmetal2 check-dropin check-clock-skew clock-paths worst-paths gate-enables checks-placed checks-final own-checks
 
 # SCAN SHIFT
 check-scan-shift: place
@@ -26,6 +26,12 @@ check-outline: check-floorplan
 # FINAL LAYOUT
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_FINAL_RESULTS)/6_final.gds
+
+# DROP-IN
+# Die, core, pins, pin order, supply straps and macro placement against release 1.2's (flow/dropin).
+check-dropin:
+	python3 scripts/check_dropin.py --odb $(CHECK_FINAL_RESULTS)/6_final.odb --reference flow/dropin/release_1_2.txt \
+	  --work $(CHECKS_BUILD)/dropin --threads $(CHECK_THREADS)
 
 # Sign-off's extraction of the final database at each corner, from the whole run that make signoff makes first.
 CLOCK_SKEW_PARASITICS ?= build/signoff/full/parasitics
@@ -77,7 +83,7 @@ gate-enables:
 	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/gate_enables.tcl > $(CHECKS_BUILD)/gate_enables/fast.log
 
 checks-placed: check-scan-shift check-xprop check-outline
-checks-final: check-scan-shift-final check-topmetal2 check-clock-skew
+checks-final: check-scan-shift-final check-topmetal2 check-clock-skew check-dropin
 
 # The project's own checks that make signoff runs beside the sign-off command.
 own-checks: check-xprop check-floorplan checks-final
