@@ -85,6 +85,18 @@ Response times
 
 Every 128th frame releases levels 1 to 7 together, 624 jobs for eight channels. Levels 1 to 5 keep arriving while the burst is served, so level 7 finishes about 56 frames after it falls due, level 6 about 23 and level 5 about 11. Bank conflicts and dependency waits lengthen these. The workload run prints the longest level-7 response as a figure.
 
+Window-start hold in earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 took a window-start frame whatever the pending readout copy held. With window 0 at mask 0xFF, windows 1 and 2 at mask 0 and `m_axis_tready` low from just after window 0's readout starts until after frame 1536, frame 1024 loaded window 1 into the copy and frame 1536 overwrote it with window 2. Window 1's readout never ran and its sum bank stayed owed, so window 3's first level-7 release waited for ever and `s_axis_tready` stayed low until a reset (design review, row E1). Mask-0 windows never wait for a readout, because their releases are created already issued and they produce no band-0 job. A hub faster than one frame per 200 cycles reaches the same state with `m_axis_tready` high.
+
+The wait of the section "Releases" fixes it with two terms in `job_scheduler`:
+
+- `frame_take` gains `!(starts_window && pending_valid)`.
+- `window_hold` gains `!pending_valid`, so engines keep starting while a window start waits for the copy. Without it, a held window-start frame blocks every engine start, and a readout that waits for output entries held by issued band-0 jobs never ends.
+
+No flip-flop or clock changes. Release 1.2 made the change as an ECO on release 1.1's final layout (two gates, one delay cell and one antenna diode, with placement and clock tree unchanged). Its script, its configuration and the patch of the RTL and tests are in commit 22c6cca, and its run record is "Release 1.2: window-start hold". From release 2.0 the terms are part of the RTL and the layout is built from it.
+
 Data path
 ---------
 
@@ -283,6 +295,47 @@ The die is a 1.6:1 rectangle sized for 53% starting utilization. The six banks t
 - Pins: the streams, `clk` and `rst_n` on the south edge in the hub's order (integration notes), scan ports on the west edge.
 - Signals use Metal1 to Metal5. The banks block Metal1 to Metal4, so only Metal5 crosses them.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 2.0 the block carries a pool of spare cells, so that a late fix can be a metal-only ECO that keeps every base layer. The pool takes about 2% of the standard-cell area, about 20,000 um2, in about 80 to 100 groups. A group holds the cells that fixes in this design use most, chosen from the synthesized netlist's cell mix (of its 44,918 logic cells, two-input NAND gates are 35%, two-input NOR gates 15%, AND-OR-invert and OR-AND-invert gates 15%, buffers 10%, inverters 9%, XOR and XNOR gates 8% and two-input multiplexers 0.5%, in the synthesis of release 1.2's RTL):
+
+=====================  =====  ==========  =============================================
+Cell                   Count  Area (um2)  Use
+=====================  =====  ==========  =============================================
+sg13g2_nand2_1         2      14.5        logic
+sg13g2_nor2_1          2      14.5        logic
+sg13g2_inv_1           2      10.9        logic, polarity
+sg13g2_buf_2           1      9.1         drive, a long new net
+sg13g2_a21oi_1         1      9.1         AND-OR-invert, the frame-take style of term
+sg13g2_o21ai_1         1      9.1         OR-AND-invert
+sg13g2_mux2_1          1      18.1        a select
+sg13g2_xor2_1          1      14.5        a compare bit
+sg13g2_dlygate4sd1_1   1      14.5        hold, as in release 1.2's ECO
+sg13g2_antennanp       2      10.9        a diode for a rerouted net
+sg13g2_sdfrbpq_1       2      127.0       a state bit, with scan
+sg13g2_tiehi           1      7.3         ties of the group
+sg13g2_tielo           1      7.3         ties of the group
+=====================  =====  ==========  =============================================
+
+A group has 252.2 um2 of spares and 14.5 um2 of ties. The diodes are there because a rerouted long net can break the antenna rule, as release 1.2's did, and a new diode would change the base layers.
+
+Placement:
+
+- Grid groups stand on a regular grid over the core, at a pitch that gives about 70 to 80 of them on free rows. Two more groups stand inside each control unit's bounding box at global placement (job_scheduler, sample_input, result_output, rms_engine and coefficient_store), where a functional fix is likeliest.
+- None stands in a macro's halo, a bank's pin channel or the register-file region, where they would take the room of the critical paths. A grid point that falls there moves to the nearest free row, or is dropped. Every position is found by query from the database (core box, macro boxes, rows, the engine region and unit bounding boxes at global placement), never from fixed coordinates.
+- flow/spares.tcl inserts and places the groups after global placement and before detailed placement, so that legalization, the clock tree, routing and fill all see them, and the flow saves a database after it.
+- Names give the group and kind: `spare_<group>_<kind>_<index>`, with groups `g00`, `g01` and so on for the grid and `job_scheduler0`, `job_scheduler1` and so on for the units, and kinds nand2, nor2, inv, buf, aoi21, oai21, mux2, xor2, dly, diode and sdff. The ties are `spare_<group>_tiehi` and `spare_<group>_tielo`.
+
+Connections:
+
+- Every spare input is tied to its group's tie cell at its inactive value. The flip-flops take D, SCD and SCE low and RESET_B high. Every output is left unconnected.
+- The spares and their ties are dont_touch, so that repair and buffering leave them alone. The flip-flops are the exception. Their clock pins take the free clock from the tree, the one exception to the tie rule, so that the tree is balanced with them in it and a fix that brings one into use changes no clock wiring. They are left free of dont_touch, because the tree builder stops on a dont_touch sink (ODB-0370).
+- The spare flip-flops hold no state, so they stay out of the scan chains, which are stitched before they exist. The eight chains keep every functional flop and stay balanced within one flop. A fix that uses a spare flip-flop for a state bit adds it to a chain in the same ECO, so full scan is kept.
+- The floorplan, scan-shift and clock checks know the spares by name and count them apart. The project's spare-cell check counts the groups and cells by kind and unit region, and fails on a spare input that is not on a tie (clock pins aside), an output that has a load, a spare inside a keep-out, a spare flip-flop on a chain, or a group that lacks a kind.
+
+Use in an ECO. A metal-only ECO finds the nearest group by query (`spare_*_<kind>_*` near the logic that it changes), disconnects the chosen spare's inputs from the ties, connects them and its output to the nets of the fix, and routes the changed nets again on the metal and via layers alone. Sign-off's frozen check then compares the base layers with the start (keep = base_layers). A spare that is used drops out of the spare-cell check's count.
+
 Power grid
 ~~~~~~~~~~
 
@@ -298,15 +351,3 @@ The rest of the core has no Metal5 straps, because they would carry almost no cu
 - A 2 um strap with its 0.24 um spacing blocks 6 or 7 tracks, so a pair every 40 um takes about 13 of every 95 tracks (14%). The busiest cut of the engine band would then use 81% of the tracks left.
 
 Straps at that pitch would still fit by track count, but they would cost 14% of the engine band's main horizontal layer to lower a drop that is already far inside its limit. The grid generator also fails to stack the rails' vias past Metal5 straps in the core (PDN-0179), which is why the flow cannot simply add them.
-
-Window-start hold in earlier releases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 took a window-start frame whatever the pending readout copy held. With window 0 at mask 0xFF, windows 1 and 2 at mask 0 and `m_axis_tready` low from just after window 0's readout starts until after frame 1536, frame 1024 loaded window 1 into the copy and frame 1536 overwrote it with window 2. Window 1's readout never ran and its sum bank stayed owed, so window 3's first level-7 release waited for ever and `s_axis_tready` stayed low until a reset (design review, row E1). Mask-0 windows never wait for a readout, because their releases are created already issued and they produce no band-0 job. A hub faster than one frame per 200 cycles reaches the same state with `m_axis_tready` high.
-
-The wait of the section "Releases" fixes it with two terms in `job_scheduler`:
-
-- `frame_take` gains `!(starts_window && pending_valid)`.
-- `window_hold` gains `!pending_valid`, so engines keep starting while a window start waits for the copy. Without it, a held window-start frame blocks every engine start, and a readout that waits for output entries held by issued band-0 jobs never ends.
-
-No flip-flop or clock changes. Release 1.2 made the change as an ECO on release 1.1's final layout (two gates, one delay cell and one antenna diode, with placement and clock tree unchanged). Its script, its configuration and the patch of the RTL and tests are in commit 22c6cca, and its run record is "Release 1.2: window-start hold". From release 2.0 the terms are part of the RTL and the layout is built from it.
