@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the port boundaries and corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A second reading of the plan added rows S1 to S3, and the first layout added row F1. The clock-gating plan of release 1.1 (specification, section "Clock gating") was reviewed the same way before its RTL was written, which added rows G1 to G3, and its first layouts added rows G4 to G6. Row E1 is the fault that release 1.2 fixes as an ECO (specification, section "Window-start hold in earlier releases"). The fix and the ECO plan were then reviewed from the requirements and the specification's release 1.2 sections alone, which added rows E2 to E8.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the port boundaries and corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A second reading of the plan added rows S1 to S3, and the first layout added row F1. The clock-gating plan of release 1.1 (specification, section "Clock gating") was reviewed the same way before its RTL was written, which added rows G1 to G3, and its first layouts added rows G4 to G6. Row E1 is the fault that release 1.2 fixes as an ECO (specification, section "Window-start hold in earlier releases"). The fix and the ECO plan were then reviewed from the requirements and the specification's release 1.2 sections alone, which added rows E2 to E8. The respin of release 2.0 (specification, section "Spare cells") was reviewed from the requirements, the plan and the project's flow, checks and release records, which gave the rows of the second table. They are numbered S1 to S5 within that table, apart from rows S1 to S3 of the first.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +158,40 @@ The plan was reviewed before design work by working concrete cases through it: a
      - A window mark is taken only after 512 frames (section "Windows"), so no window is that short.
      - Bench `malformed` (marks before 512 frames).
 
+Release 2.0 plan
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spares are added after the scan flops are swapped in, so a plain spare flop fails the floorplan check, a scan flop off the chains fails the floorplan and scan-shift checks, and a tied clock pin fails the clock check. A clock from the tree breaks the rule that every spare input is tied.
+     - high
+     - Spare flops are scan flops clocked from the free tree. The clock pin is the one exception to the tie rule, and the three checks know spares by name and count them apart.
+     - The spare-cell check, and the floorplan, scan-shift and clock checks on release 2.0's database, with the spare counts in their output.
+   * - S2
+     - Three more bench cases take the bench to 15 runs, above sign-off's 12 per configuration. The cases and their generator were outside the lock, and make check still applied release 1.2's patch.
+     - high
+     - The runs above 12 go into designs/burdekin_more.json, which make signoff runs with the bench and at gate level. The lock holds the three case folders, and the patch, its stage and its configuration leave main with the fold-in.
+     - CI on the fold-in commit, and the second description's bench and gate-level runs in the release run.
+   * - S3
+     - The spare groups hold no antenna diode. Release 1.2's reroute of `pending_valid` broke the antenna rule and took a new diode, which in a metal-only ECO would change the base layers.
+     - medium
+     - Two sg13g2_antennanp diodes in every group.
+     - The spare-cell check's count by kind.
+   * - S4
+     - The respin flow does not reach the hold goal of 0.030 ns. Release 1.1's flow ended at +0.010 ns at the fast corner, and release 1.2 reached +0.059 ns only through its ECO stage.
+     - medium
+     - The last timing round of the base flow gains a hold step on sign-off's extraction with a target of 0.05 ns, delay cells only.
+     - The goal hold_slack_ns of at least 0.030 in signoff/burdekin.toml, judged by the release run.
+   * - S5
+     - Nothing held the drop-in outline. flow/outline.tcl derived the core from the synthesized area, so the new netlist could land a row off and move every south pin by about 3 um. The integration notes quoted release 1.0's pins.
+     - medium
+     - Release 1.2's die and core are fixed values, and a drop-in check fails on any difference from release 1.2's die, core, pins, pin order, supply straps and macro placement. The pin table is written again from the release database.
+     - `make check-dropin` in make signoff, against flow/dropin/release_1_2.txt, which scripts/pin_table.tcl wrote from release 1.2's final database; tests/test_check_dropin.py shows it failing on a moved pin and a taller core.
