@@ -1,12 +1,15 @@
 # ECO ON THE ROUTED DATABASE
 # Two rounds of flow/eco.tcl, each on sign-off's own extraction of its start. The first starts from the routed
 # database, the second from the first's result, because nets that the first round rebuilds are repaired from
-# placement estimates and can come out slower once routed. The second round only sizes cells. Each round is a
-# flow variant of its own, and the second (eco) is the final database.
+# placement estimates and can come out slower once routed. The second round repairs setup by sizing alone, and puts
+# a delay cell in front of each register data pin under the hold target at the fast corner. Each round is a flow
+# variant of its own, and the second (eco) is the final database.
 ECO_BUILD ?= $(FLOW_BUILD)
 ECO_STAMPS = $(ECO_BUILD)/stamps
 ECO_VARIANT ?= eco
 ECO_SIZING_ONLY ?= 0
+ECO_HOLD_TARGET ?= 0.05
+ECO_HOLD_CELL ?= sg13g2_dlygate4sd1_1
 ECO_START_ODB ?= $(FLOW_RESULTS)/6_final.odb
 ECO_RESULTS = $(ECO_BUILD)/results/ihp-sg13g2/burdekin/$(ECO_VARIANT)
 ECO_PARASITICS = $(ECO_BUILD)/parasitics_$(ECO_VARIANT)
@@ -42,11 +45,12 @@ $(ECO_PARASITICS)/parasitics/slow_1p08V_125C.spef $(ECO_PARASITICS)/parasitics/f
 $(ECO_STAMPS)/$(ECO_VARIANT).key: $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) FORCE
 	@mkdir -p $(ECO_STAMPS)
 	@{ sha256sum $(ECO_START_ODB) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST) $(ECO_INPUTS); \
-	   echo "sizing only: $(ECO_SIZING_ONLY)"; } > $@.$$$$; \
+	   echo "sizing only: $(ECO_SIZING_ONLY)"; echo "hold target $(ECO_HOLD_TARGET) cell $(ECO_HOLD_CELL)"; } > $@.$$$$; \
 	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
 
 $(ECO_STAMPS)/$(ECO_VARIANT).done: $(ECO_STAMPS)/$(ECO_VARIANT).key
-	ECO_SIZING_ONLY=$(ECO_SIZING_ONLY) ECO_START_ODB=$(abspath $(ECO_START_ODB)) ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) \
+	ECO_SIZING_ONLY=$(ECO_SIZING_ONLY) ECO_HOLD_TARGET=$(ECO_HOLD_TARGET) ECO_HOLD_CELL=$(ECO_HOLD_CELL) \
+	  ECO_START_ODB=$(abspath $(ECO_START_ODB)) ECO_SPEF_SLOW=$(abspath $(ECO_SPEF_SLOW)) \
 	  ECO_SPEF_FAST=$(abspath $(ECO_SPEF_FAST)) $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	touch $@
 

@@ -95,6 +95,7 @@ global_route -start_incremental
 # (a capture gate's pin read 177 ps at slow in the release run).
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffers 0
+set clock_arrivals {}
 set clock_pins [all_registers -clock_pins]
 foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]] {
   if {[get_property $pin lib_pin_name] eq "CLK"} {
@@ -110,6 +111,7 @@ foreach pin $clock_pins {
   set iterm [[sta::sta_to_db_inst [$pin instance]] findITerm [get_property $pin lib_pin_name]]
   set box [$iterm getBBox]
   set name eco_clock_$clock_buffers
+  dict set clock_arrivals $name [list $pin [get_property $pin arrival_min_rise]]
   insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -buffer_name $name -net_name $name \
     -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
   [$iterm getNet] setSigType CLOCK
@@ -117,12 +119,26 @@ foreach pin $clock_pins {
   incr clock_buffers
 }
 
+# The SPEF of a buffered clock net has no node at the new buffer's input, so its wire out to the old pin is
+# timed as nothing and the register's clock comes that much early. The shortfall is the fast corner's arrival
+# at the old pin less that at the buffer's input, and the hold step below counts it against the register.
+set clock_shortfalls {}
+dict for {name entry} $clock_arrivals {
+  lassign $entry pin arrival
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  set input [get_pins -of_objects $buffer -filter "direction==input"]
+  set shortfall [expr {$arrival - [get_property $input arrival_min_rise]}]
+  set register [get_full_name [$pin instance]]
+  dict set clock_shortfalls $register $shortfall
+  puts [format "ECO: %s clocked %.4f ns early at fast behind %s" $register $shortfall [get_full_name $buffer]]
+}
+
 # REPAIRS
 # The nets that repair_design builds are estimated from placement, and every other net keeps its sign-off
 # parasitics. Estimates fall short of extraction on long rebuilt nets, so the slew and capacitance limits are
 # held with 20% in hand. repair_timing takes the routed source by itself.
-# The last round only sizes cells. A resized cell keeps its nets' routes, so sign-off's parasitics stay good,
-# while the nets of a new buffer are known only by estimate, which came out up to 0.8 ns short on the
+# The last round repairs setup by sizing alone. A resized cell keeps its nets' routes, so sign-off's parasitics
+# stay good, while the nets of a new buffer are known only by estimate, which came out up to 0.8 ns short on the
 # coefficient store's select trees once routed.
 set sizing_only [expr {[info exists ::env(ECO_SIZING_ONLY)] && $::env(ECO_SIZING_ONLY)}]
 set setup_moves [expr {$sizing_only ? {-skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_pin_swap} : {}}]
@@ -190,6 +206,69 @@ report_corners eco_repair
 # more before the reroute.
 hold_loads {} $near
 report_corners eco_loads
+
+# HOLD MARGIN
+# The sizing round puts a delay cell in front of every register data pin under the hold target at the fast
+# corner. Other endpoints (macro pins, gate enables, ports) are only reported. Spare cells are dont_touch and
+# their inputs are tied, so their pins are left alone even if they show up here.
+# A delay cell adds about 0.2 ns at slow, so a pin with less than 0.6 ns of setup slack, the round's 0.3 ns
+# setup margin included, is only reported.
+# A register behind one of this round's clock buffers has its clock shortfall taken off its hold slack.
+if {$sizing_only} {
+  set hold_target $::env(ECO_HOLD_TARGET)
+  set window [expr {$hold_target + [tcl::mathfunc::max 0.0 {*}[dict values $clock_shortfalls]]}]
+  set hold_ends {}
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $window -group_path_count 1000 \
+                -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set slack [get_property $path slack]
+    if {![$pin is_top_level_port] && [dict exists $clock_shortfalls [get_full_name [$pin instance]]]} {
+      set slack [expr {$slack - [dict get $clock_shortfalls [get_full_name [$pin instance]]]}]
+    }
+    if {$slack < $hold_target} {
+      lappend hold_ends [list $pin $slack]
+    }
+  }
+
+  set hold_cells 0
+  foreach end $hold_ends {
+    lassign $end pin slack
+    set pin_name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+      puts [format "ECO: hold at port %s is %.4f ns, left to sign-off" $pin_name $slack]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[regexp {(^|/)spare_} [$inst getName]] || [$inst isDoNotTouch]} {
+      puts [format "ECO: hold at %s is %.4f ns, spare or dont_touch cell left alone" $pin_name $slack]
+      continue
+    }
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [get_property $pin lib_pin_name] ni {D SCD}} {
+      puts [format "ECO: hold at %s is %.4f ns, left to sign-off" $pin_name $slack]
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {$setup < 0.6} {
+      puts [format "ECO: hold at %s is %.4f ns with %.4f ns of setup slack, left to sign-off" $pin_name $slack $setup]
+      continue
+    }
+    set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+    set name eco_hold_$hold_cells
+    insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) -buffer_name $name -net_name $name \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    set delay_cell [get_full_name [get_cells -of_objects $driver]]
+    puts [format "ECO: hold at %s was %.4f ns, %s in front" $pin_name $slack $delay_cell]
+    incr hold_cells
+  }
+  puts "ECO: $hold_cells delay cells for hold"
+  report_corners eco_hold
+
+  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_target -group_path_count 10] {
+    puts [format "ECO: hold still under target at %s, %.4f ns" [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack]]
+  }
+}
 
 # LEGALIZATION
 # Cells that the repairs left alone are locked, so that only new and resized cells move.

@@ -67,3 +67,9 @@ input_ns = [0.0, 4.9]
 what = "constant_output"
 names = ["m_axis_tuser[1]", "m_axis_tdata[31]", "m_axis_tdata[35]", "m_axis_tdata[36]", "m_axis_tdata[37]", "m_axis_tdata[38]", "m_axis_tdata[39]"]
 reason = "record type codes 2 and 3 are never sent; band numbers stay below 128 and channel numbers below 8, so the top bits of those record fields are zero by the record format"
+
+# HOLD MARGIN
+# Release 1.2's hold margin at the fast corner, which the last timing round now targets at 0.05 ns.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.030
