@@ -13,7 +13,7 @@ model:
 	python3 model/make_cases.py
 
 test-model:
-	python3 -m pytest -q tests/test_model.py tests/test_check_views.py tests/test_check_dropin.py
+	python3 -m pytest -q tests/test_model.py tests/test_check_views.py tests/test_check_dropin.py tests/test_check_spares.py
 
 # FUNCTION
 bench:
@@ -51,7 +51,7 @@ pin-table:
 	openroad -no_init -no_splash -exit -threads 2 scripts/pin_table.tcl
 
 # CI ENTRY
-check: test-model bench bench-more bench-lanes5 mutants coverage early check-floorplan
+check: test-model bench bench-more bench-lanes5 mutants coverage early check-floorplan check-spares
 
 clean:
 	rm -rf build/*

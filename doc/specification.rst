@@ -298,7 +298,7 @@ The die is a 1.6:1 rectangle sized for 53% starting utilization. The six banks t
 Spare cells
 ~~~~~~~~~~~
 
-From release 2.0 the block carries a pool of spare cells, so that a late fix can be a metal-only ECO that keeps every base layer. The pool takes about 2% of the standard-cell area, about 20,000 um2, in about 80 to 100 groups. A group holds the cells that fixes in this design use most, chosen from the synthesized netlist's cell mix (of its 44,918 logic cells, two-input NAND gates are 35%, two-input NOR gates 15%, AND-OR-invert and OR-AND-invert gates 15%, buffers 10%, inverters 9%, XOR and XNOR gates 8% and two-input multiplexers 0.5%, in the synthesis of release 1.2's RTL):
+From release 2.0 the block carries a pool of spare cells, so that a late fix can be a metal-only ECO that keeps every base layer. The pool takes about 20,000 um2, about 2% of the standard-cell area, in about 80 to 100 groups. A group holds the cells that fixes in this design use most, chosen from the synthesized netlist's cell mix (of its 44,918 logic cells, two-input NAND gates are 35%, two-input NOR gates 15%, AND-OR-invert and OR-AND-invert gates 15%, buffers 10%, inverters 9%, XOR and XNOR gates 8% and two-input multiplexers 0.5%, in the synthesis of release 1.2's RTL):
 
 =====================  =====  ==========  =============================================
 Cell                   Count  Area (um2)  Use
@@ -322,8 +322,8 @@ A group has 252.2 um2 of spares and 14.5 um2 of ties. The diodes are there becau
 
 Placement:
 
-- Grid groups stand on a regular grid over the core, at a pitch that gives about 70 to 80 of them on free rows. Two more groups stand inside each control unit's bounding box at global placement (job_scheduler, sample_input, result_output, rms_engine and coefficient_store), where a functional fix is likeliest.
-- None stands in a macro's halo, a bank's pin channel or the register-file region, where they would take the room of the critical paths. A grid point that falls there moves to the nearest free row, or is dropped. Every position is found by query from the database (core box, macro boxes, rows, the engine region and unit bounding boxes at global placement), never from fixed coordinates.
+- Grid groups stand on a regular grid over the core. flow/spares.tcl tries grids near the core's aspect around the pitch that would put 72 points on free rows, and keeps the one that places nearest to that count. On release 2.0's netlist that is 15 x 10 points at a pitch of 178.2 x 167.1 um, of which 73 take a group (15 of them moved by more than a row) and 77 are dropped over the banks and their channels. Two more groups stand inside each control unit's bounding box at global placement (job_scheduler, sample_input, result_output, rms_engine and coefficient_store), at the centres of the two halves of its cells, where a functional fix is likeliest. That makes 83 groups: 1,328 spare cells and 166 ties, 20,933 um2 of spares, 2.5% of the 0.83 mm2 of standard cells at global placement.
+- None stands in a macro's halo, a bank's pin channel or the register-file region, where they would take the room of the critical paths. The halos and channels have no rows (flow/keepouts.tcl), and the register-file region is the engine region of global placement together with the bounding box of the register file's cells, widened by 40 um because hold repair later adds buffers under the register file's name up to 31 um beyond it. A grid point that falls in a keep-out moves to the nearest free spot within a third of the pitch, or is dropped. Every position is found by query from the database (core box, macro boxes, rows, the engine region and unit bounding boxes at global placement), never from fixed coordinates.
 - flow/spares.tcl inserts and places the groups after global placement and before detailed placement, so that legalization, the clock tree, routing and fill all see them, and the flow saves a database after it.
 - Names give the group and kind: `spare_<group>_<kind>_<index>`, with groups `g00`, `g01` and so on for the grid and `job_scheduler0`, `job_scheduler1` and so on for the units, and kinds nand2, nor2, inv, buf, aoi21, oai21, mux2, xor2, dly, diode and sdff. The ties are `spare_<group>_tiehi` and `spare_<group>_tielo`.
 

@@ -29,6 +29,7 @@ FLOORPLAN_INPUTS := flow/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/
                     flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl flow/check_pdn.tcl \
                     flow/parasitics.tcl flow/write_def.tcl
 GP_INPUTS := flow/scan_stitch.tcl flow/check_sdc.tcl
+SPARES_INPUTS := flow/spares.tcl
 PLACE_INPUTS := flow/release_region.tcl flow/repair_setup.tcl
 CTS_INPUTS := flow/backend.mk flow/sram_clock_off.tcl flow/cts_repair.tcl flow/check_bank_clocks.tcl flow/port_clocks.tcl \
               flow/report_corners.tcl \
@@ -53,7 +54,11 @@ $(FLOW_STAMPS)/gp.key: $(FLOW_STAMPS)/floorplan.key FORCE
 	@sha256sum $< $(GP_INPUTS) > $@.$$$$; \
 	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
 
-$(FLOW_STAMPS)/place.key: $(FLOW_STAMPS)/gp.key FORCE
+$(FLOW_STAMPS)/spares.key: $(FLOW_STAMPS)/gp.key FORCE
+	@sha256sum $< $(SPARES_INPUTS) > $@.$$$$; \
+	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
+
+$(FLOW_STAMPS)/place.key: $(FLOW_STAMPS)/spares.key FORCE
 	@sha256sum $< $(PLACE_INPUTS) > $@.$$$$; \
 	cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv $@.$$$$ $@
 
@@ -78,22 +83,32 @@ $(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
 # FLOORPLAN
 # Supplies and macros are checked at the end of the grid step (check_pdn.tcl).
 $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.key $(FLOW_STAMPS)/synth.done
-	rm -f $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/gp.done $(FLOW_STAMPS)/place.done
+	rm -f $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/gp.done $(FLOW_STAMPS)/spares.done $(FLOW_STAMPS)/place.done
 	$(ORFS) do-floorplan
 	DB=2_floorplan.odb DEF=2_floorplan.def $(call ORFS_RUN,write_def.tcl,write_def_floorplan)
 	touch $@
 
 # GLOBAL PLACEMENT AND CONSTRAINT CHECKS
 $(FLOW_STAMPS)/gp.done: $(FLOW_STAMPS)/gp.key $(FLOW_STAMPS)/floorplan.done
-	rm -f $(FLOW_STAMPS)/gp.done $(FLOW_STAMPS)/place.done
+	rm -f $(FLOW_STAMPS)/gp.done $(FLOW_STAMPS)/spares.done $(FLOW_STAMPS)/place.done
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	for mode in flow func shift; do \
 	  DB=3_3_place_gp.odb SDC=$(CURDIR)/constraints/burdekin_$$mode.sdc \
 	    $(call ORFS_RUN,check_sdc.tcl,check_sdc_$$mode); done
+	cp $(FLOW_RESULTS)/3_3_place_gp.odb $(FLOW_RESULTS)/3_3_place_gp_plain.odb
+	touch $@
+
+# SPARE CELLS
+# The groups join the globally placed database, which the later stages read as 3_3_place_gp.odb. The database
+# without them stays as 3_3_place_gp_plain.odb, and the one with them is saved as 3_3_place_spares.odb.
+$(FLOW_STAMPS)/spares.done: $(FLOW_STAMPS)/spares.key $(FLOW_STAMPS)/gp.done
+	rm -f $(FLOW_STAMPS)/spares.done $(FLOW_STAMPS)/place.done
+	DB=3_3_place_gp_plain.odb OUT_DB=3_3_place_spares.odb $(call ORFS_RUN,spares.tcl,3_3_spares)
+	cp $(FLOW_RESULTS)/3_3_place_spares.odb $(FLOW_RESULTS)/3_3_place_gp.odb
 	touch $@
 
 # DETAILED PLACEMENT
-$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key $(FLOW_STAMPS)/gp.done
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key $(FLOW_STAMPS)/spares.done
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	DB=3_place.odb DEF=3_place.def $(call ORFS_RUN,write_def.tcl,write_def_place)
 	touch $@
@@ -148,10 +163,11 @@ signoff: eco
 	$(MAKE) --no-print-directory -f Makefile own-checks THREADS=$(THREADS) || status=1; \
 	exit $$status
 
-.PHONY: flow synth floorplan gp place cts clock-report grt route gds signoff picture report engine-report fit-wire-rc flow-clean
+.PHONY: flow synth floorplan gp spares place cts clock-report grt route gds signoff picture report engine-report fit-wire-rc flow-clean
 synth: $(FLOW_STAMPS)/synth.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
 gp: $(FLOW_STAMPS)/gp.done
+spares: $(FLOW_STAMPS)/spares.done
 place: $(FLOW_STAMPS)/place.done
 cts: $(FLOW_STAMPS)/cts.done
 grt: $(FLOW_STAMPS)/grt.done

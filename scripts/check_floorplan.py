@@ -239,7 +239,10 @@ def check_region(floorplan, placed, banks):
 
 
 def check_chains(placed):
+    """Traces the chains through the functional scan flops. Spare flops (spare_*) must stay off every chain."""
     scan_flops = {name for name, c in placed.components.items() if c[0].startswith("sg13g2_sdf")}
+    spare_flops = {name for name in scan_flops if name.startswith("spare_")}
+    scan_flops -= spare_flops
     plain_flops = [name for name, c in placed.components.items() if c[0].startswith("sg13g2_df")]
     check(not plain_flops, f"{len(plain_flops)} flops are not scan flops")
     loads = placed.nets
@@ -276,13 +279,14 @@ def check_chains(placed):
                 break
             if not check(inst not in covered, f"chain {chain}: {inst} is in two chains"):
                 break
+            check(inst not in spare_flops, f"chain {chain} runs through the spare flop {inst}")
             covered.add(inst)
             length += 1
             net = net_of.get((inst, "Q"))
         lengths.append(length)
-    check(covered == scan_flops, f"{len(scan_flops - covered)} scan flops are on no chain")
+    check(scan_flops <= covered, f"{len(scan_flops - covered)} functional scan flops are on no chain")
     check(max(lengths) - min(lengths) <= 1, f"chains are not balanced: {lengths}")
-    return lengths
+    return lengths, len(spare_flops), len(spare_flops & covered)
 
 
 def main():
@@ -306,10 +310,14 @@ def main():
     if banks:
         check_keepouts(placed, banks, sizes)
         check_region(floorplan, placed, banks)
-    lengths = check_chains(placed)
+    lengths, spares, spares_on_chains = check_chains(placed)
 
     print(f"utilization at floorplan {utilization:.1f}%, core {core[2] - core[0]:.1f} x {core[3] - core[1]:.1f} um, "
           f"chains {lengths}")
+    if spares_on_chains:
+        print(f"spare flops: {spares}, {spares_on_chains} of them on a chain")
+    else:
+        print(f"spare flops: {spares}, on no chain, as planned")
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"{'FAIL' if failures else 'PASS'}: {len(failures)} failures")

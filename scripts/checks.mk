@@ -6,7 +6,7 @@ CHECK_FINAL_RESULTS ?= build/flow/results/ihp-sg13g2/burdekin/eco
 PYTHON_EXE ?= python3
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: check-scan-shift check-scan-shift-final check-xprop check-outline check-topmetal2 check-dropin check-clock-skew clock-paths worst-paths gate-enables checks-placed checks-final own-checks
+.PHONY: check-scan-shift check-scan-shift-final check-xprop check-outline check-topmetal2 check-spares check-spares-final check-dropin check-clock-skew clock-paths worst-paths gate-enables checks-placed checks-final own-checks
 
 # SCAN SHIFT
 check-scan-shift: place
@@ -26,6 +26,15 @@ check-outline: check-floorplan
 # FINAL LAYOUT
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_FINAL_RESULTS)/6_final.gds
+
+# SPARE CELLS
+# Groups and cells by kind and unit region; ties, loads, keep-outs, dont_touch and chains.
+check-spares: place
+	python3 scripts/check_spares.py --odb $(CHECK_RESULTS)/3_place.odb --work $(CHECKS_BUILD)/spares_place --threads $(CHECK_THREADS)
+
+check-spares-final:
+	python3 scripts/check_spares.py --odb $(CHECK_FINAL_RESULTS)/6_final.odb --work $(CHECKS_BUILD)/spares_final \
+	  --threads $(CHECK_THREADS)
 
 # DROP-IN
 # Die, core, pins, pin order, supply straps and macro placement against release 1.2's (flow/dropin).
@@ -82,8 +91,8 @@ gate-enables:
 	  LIBERTY="$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(CLOCK_PATHS_SRAM)_fast_1p32V_m55C.lib" \
 	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/gate_enables.tcl > $(CHECKS_BUILD)/gate_enables/fast.log
 
-checks-placed: check-scan-shift check-xprop check-outline
-checks-final: check-scan-shift-final check-topmetal2 check-clock-skew check-dropin
+checks-placed: check-scan-shift check-xprop check-outline check-spares
+checks-final: check-scan-shift-final check-topmetal2 check-clock-skew check-spares-final check-dropin
 
 # The project's own checks that make signoff runs beside the sign-off command.
 own-checks: check-xprop check-floorplan checks-final

@@ -47,6 +47,9 @@ def run_session(args, corner, mode):
     for kind in ("register", "sram"):
         match = re.search(rf"^SINKS {kind} (\d+) (\S+) (\S+) (\S+)$", text, re.M)
         figures[kind] = (int(match.group(1)), *map(float, match.group(2, 3, 4))) if match else None
+    # A database without spare cells prints the bare count.
+    match = re.search(r"^SINKS spare (\d+)(?: (\S+) (\S+) (\S+))?$", text, re.M)
+    figures["spare"] = (int(match.group(1)), *[float(v) for v in match.group(2, 3, 4) if v is not None]) if match else None
     for word in ("UNCLOCKED", "INVERTED", "OTHER", "UNANNOTATED"):
         match = re.search(rf"^{word} (\d+)(.*)$", text, re.M)
         figures[word] = (int(match.group(1)), match.group(2).strip()) if match else None
@@ -99,6 +102,12 @@ def main():
                 if count:
                     failures.append(f"{label}: {count} {problem}, such as {names}")
             print(f"{'':15} worst tree pin {tree[2]}, worst clock pin {clock[2]}")
+            spares = figures["spare"]
+            if spares[0]:
+                print(f"{'':15} spare flops: {spares[0]}, on the free clock at {spares[1]:.3f} to {spares[2]:.3f} ns, "
+                      f"apart from the registers")
+            else:
+                print(f"{'':15} spare flops: 0")
             if clock[1] > SLEW_LIMIT_NS:
                 failures.append(f"{label}: clock pin slew {clock[1] * 1000:.0f} ps at {clock[2]} exceeds "
                                 f"{SLEW_LIMIT_NS * 1000:.0f} ps")

@@ -97,14 +97,22 @@ foreach pin $tree_pins {
 puts "UNANNOTATED [llength [lsort -unique $unannotated]] [lrange [lsort -unique $unannotated] 0 4]"
 
 # SINK ARRIVALS
+# Spare flops (spare_*) hang on the free clock but clock nothing, so they are counted apart from the registers.
 set report [open $::env(REPORT) w]
 puts $report "pin,kind,arrival_ns,slew_ns"
 set unclocked {}
-foreach kind {register sram} {
+foreach kind {register spare sram} {
   set arrivals {}
   foreach pin [all_registers -clock_pins] {
-    set sram [expr {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(SRAM)}]
-    if {$sram != ($kind eq "sram")} {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq $::env(SRAM)} {
+      set pin_kind sram
+    } elseif {[string match spare_* [get_full_name $cell]]} {
+      set pin_kind spare
+    } else {
+      set pin_kind register
+    }
+    if {$pin_kind ne $kind} {
       continue
     }
     set full_name [get_full_name $pin]

@@ -116,6 +116,8 @@ def trace_chains(connectivity):
             if instance in visited:
                 failures.append(f"chain {chain}: {instance} is reached twice")
                 break
+            if instance.startswith("spare_"):
+                failures.append(f"chain {chain} runs through the spare flop {instance}")
             visited.add(instance)
             members.append(instance)
             master, pins = connectivity.cells[instance]
@@ -126,11 +128,13 @@ def trace_chains(connectivity):
                 failures.append(f"chain {chain}: {instance} has no Q")
                 break
         chains.append((members, inverted))
+    # Spare flops (spare_*) belong to no chain and are counted apart.
     scan_flops = {name for name, (master, pins) in connectivity.cells.items() if SCAN_FLOP.match(master)}
-    missed = scan_flops - visited
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    missed = scan_flops - spares - visited
     if missed:
-        failures.append(f"{len(missed)} scan flops are on no chain, such as {sorted(missed)[0]}")
-    return chains, failures
+        failures.append(f"{len(missed)} functional scan flops are on no chain, such as {sorted(missed)[0]}")
+    return chains, spares, failures
 
 
 # SIMULATION
@@ -199,9 +203,14 @@ def main():
             sys.exit(f"FAIL openroad wrote no netlist from {args.odb}")
 
     cells, aliases = read_netlist(netlist)
-    chains, failures = trace_chains(Connectivity(cells, aliases))
+    chains, spares, failures = trace_chains(Connectivity(cells, aliases))
     lengths = [len(members) for members, _ in chains]
     print(f"traced chains: {lengths} ({sum(lengths)} flops)")
+    on_chains = sum(1 for members, _ in chains for name in members if name in spares)
+    if on_chains:
+        print(f"spare flops: {len(spares)}, {on_chains} of them on a chain")
+    else:
+        print(f"spare flops: {len(spares)}, on no chain, as planned")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
