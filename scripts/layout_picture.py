@@ -33,6 +33,8 @@ UNITS = [
     ("scheduler", r"^u_job_scheduler", "#1d3f66"),
     ("other", r"", "#b4b4b4"),
 ]
+SPARE = re.compile(r"^spare_(g\d+|[a-z_]+?\d)_")
+SPARE_COLOR = "#e00000"
 BANK_FILL = "#e4e4e4"
 BANK_FRAME = "#606060"
 GRID_COLOR = "#a8a8a8"
@@ -90,6 +92,7 @@ def main():
     areas = numpy.zeros((len(UNITS), rows, columns))
     patterns = [re.compile(pattern) for _, pattern, _ in UNITS]
     clock_cells = []
+    spare_groups = {}
     banks = []
     counts = [0] * len(UNITS)
     for instance in top.each_inst():
@@ -103,6 +106,10 @@ def main():
             banks.append((name, box))
             continue
         if master.startswith("sg13g2_fill_"):
+            continue
+        spare = SPARE.match(name)
+        if spare:
+            spare_groups[spare[1]] = spare_groups.get(spare[1], db.DBox()) + box
             continue
         unit = next(index for index, pattern in enumerate(patterns) if pattern.search(name))
         counts[unit] += 1
@@ -193,12 +200,26 @@ def main():
                      .to_itype(picture.dbu))
     add_layer(clock, UNITS[0][2])
 
+    # SPARE GROUPS
+    # Each group is drawn as a ring around its centre, large enough to see at the picture's scale.
+    ring = db.Region()
+    size = max(5 * scale, 12.0)
+    for box in spare_groups.values():
+        center = box.center()
+        outer = db.DBox(center.x - size, center.y - size, center.x + size, center.y + size)
+        ring += db.Region(outer.to_itype(picture.dbu)) - db.Region(outer.enlarged(-1.5 * scale, -1.5 * scale)
+                                                                 .to_itype(picture.dbu))
+    if spare_groups:
+        add_layer(ring, SPARE_COLOR)
+
     add_layer(label_region, TEXT_COLOR)
     outline_region = db.Region(die.to_itype(picture.dbu)) - db.Region(die.enlarged(-scale, -scale).to_itype(picture.dbu))
     add_layer(outline_region, OUTLINE_COLOR)
 
     # LEGEND
     entries = [(label, color) for label, _, color in UNITS] + [("SRAM bank", BANK_FILL), ("power grid", GRID_COLOR)]
+    if spare_groups:
+        entries.append(("spare group", SPARE_COLOR))
     per_column = math.ceil(len(entries) / 4)
     column_width = die.width() / 4
     line = 17 * scale
@@ -242,7 +263,8 @@ def main():
     if not os.path.exists(args.png):
         sys.exit(f"layout_picture: {args.png} was not written")
     print(f"layout_picture: {args.png}, {args.width} x {height} px, "
-          + ", ".join(f"{UNITS[index][0]} {count}" for index, count in enumerate(counts)))
+          + ", ".join(f"{UNITS[index][0]} {count}" for index, count in enumerate(counts))
+          + f", spare groups {len(spare_groups)}")
 
 
 if __name__ == "__main__":
