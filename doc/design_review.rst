@@ -174,24 +174,24 @@ Release 2.0 plan
      - Spares are added after the scan flops are swapped in, so a plain spare flop fails the floorplan check, a scan flop off the chains fails the floorplan and scan-shift checks, and a tied clock pin fails the clock check. A clock from the tree breaks the rule that every spare input is tied.
      - high
      - Spare flops are scan flops clocked from the free tree. The clock pin is the one exception to the tie rule, and the three checks know spares by name and count them apart.
-     - The spare-cell check, and the floorplan, scan-shift and clock checks on release 2.0's database, with the spare counts in their output.
+     - The spare-cell check, and the floorplan, scan-shift and clock checks on release 2.0's database, with the spare counts in their output. All four passed in the release 2.0 run: 83 groups, 166 spare flops on no chain and on the clock, eight chains of 703 and 704 flops.
    * - S2
      - Three more bench cases take the bench to 15 runs, above sign-off's 12 per configuration. The cases and their generator were outside the lock, and make check still applied release 1.2's patch.
      - high
      - The runs above 12 go into designs/burdekin_more.json, which make signoff runs with the bench and at gate level. The lock holds the three case folders, and the patch, its stage and its configuration leave main with the fold-in.
-     - CI on the fold-in commit, and the second description's bench and gate-level runs in the release run.
+     - CI on the fold-in commit (.ci/run passed on a clean clone in 1,096 s), and the second description's bench and gate-level runs in the release 2.0 run (6 of 6 items each).
    * - S3
      - The spare groups hold no antenna diode. Release 1.2's reroute of `pending_valid` broke the antenna rule and took a new diode, which in a metal-only ECO would change the base layers.
      - medium
      - Two sg13g2_antennanp diodes in every group.
-     - The spare-cell check's count by kind.
+     - The spare-cell check's count by kind: 166 diodes in 83 groups in the release 2.0 run. No ECO has used them yet.
    * - S4
      - The respin flow does not reach the hold goal of 0.030 ns. Release 1.1's flow ended at +0.010 ns at the fast corner, and release 1.2 reached +0.059 ns only through its ECO stage.
      - medium
      - The last timing round of the base flow gains a hold step on sign-off's extraction with a target of 0.05 ns, delay cells only.
-     - The goal hold_slack_ns of at least 0.030 in signoff/burdekin.toml, judged by the release run.
+     - The goal hold_slack_ns of at least 0.030 in signoff/burdekin.toml, met in the release 2.0 run at +0.069 ns. The step itself placed no delay cell there, because the round's own hold repair had lifted every register above 0.05 ns.
    * - S5
      - Nothing held the drop-in outline. flow/outline.tcl derived the core from the synthesized area, so the new netlist could land a row off and move every south pin by about 3 um. The integration notes quoted release 1.0's pins.
      - medium
      - Release 1.2's die and core are fixed values, and a drop-in check fails on any difference from release 1.2's die, core, pins, pin order, supply straps and macro placement. The pin table is written again from the release database.
-     - `make check-dropin` in make signoff, against flow/dropin/release_1_2.txt, which scripts/pin_table.tcl wrote from release 1.2's final database; tests/test_check_dropin.py shows it failing on a moved pin and a taller core.
+     - `make check-dropin` in make signoff, against flow/dropin/release_1_2.txt, which scripts/pin_table.tcl wrote from release 1.2's final database; tests/test_check_dropin.py shows it failing on a moved pin and a taller core. It passed on release 2.0's final database, 393 facts compared.

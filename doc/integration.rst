@@ -3,12 +3,12 @@ Integration notes
 
 burdekin is a hard macro that abuts the acquisition hub on its south edge and shares the hub's 102.4 MHz clock. These notes give what chip integration needs beyond the interface note (Interface of burdekin): pins, supplies, clocking, reset, scan, power and the hand-off views.
 
-Unless a line names another run, every figure comes from the release run at commit 7c8065b (run record "Third pass and release run", section "Release run"), which built the layout with `make signoff` from a clean checkout and signed it off. Its final database is build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb, and its views were written from that database by `make views` (see "Hand-off views").
+Release 2.0 keeps release 1.2's outline, pins and straps, and its run is not signed off (run record "Release 2.0: respin with spare cells"), so the clock, timing-model and view figures below are still those of the runs that each line names. Unless a line names another run, every figure comes from the release run at commit 7c8065b (run record "Third pass and release run", section "Release run"), which built the layout with `make signoff` from a clean checkout and signed it off. Its final database is build/flow/results/ihp-sg13g2/burdekin/eco/6_final.odb, and its views were written from that database by `make views` (see "Hand-off views").
 
 Outline
 -------
 
-The die is 2722.08 x 1701.00 um (4.630 mm2). The core is 2685.60 x 1678.32 um (4.507 mm2), and its origin lies 18.24 um inside the die on the west and 11.34 um on the south. Signals use Metal1 to Metal5, and the supply straps use TopMetal1. TopMetal2 carries nothing of the block and belongs to the chip.
+The die is 2710.08 x 1693.44 um (4.589 mm2). The core is 2673.60 x 1670.76 um (4.467 mm2), 5,570 sites by 442 rows, and its origin lies 18.24 um inside the die on the west and 11.34 um on the south. Releases 1.1, 1.2 and 2.0 share this outline. Release 1.0's die was 2722.08 x 1701.00 um. Signals use Metal1 to Metal5, and the supply straps use TopMetal1. TopMetal2 carries nothing of the block and belongs to the chip.
 
 Pins
 ----
@@ -339,6 +339,33 @@ The lengths were traced in the final netlist of release 1.1 by the scan shift ch
 - In functional mode `scan_en` must be held low. Sign-off times that mode with `scan_en` at 0, and the final netlist was proven equal to the RTL with `scan_en` at 0.
 - In shift `scan_en` is high and `clk` runs at 40 ns (25 MHz). Every flop then loads its scan input and every clock gate is open. The shift constraints leave `scan_en` free with its 10 ns budget, so its turns between shift and capture are timed to every scan enable and clock-gate test enable. Setup slack is +24.482 ns at slow and hold slack +0.047 ns at fast.
 - The first flop of every chain has a delay cell in front of it, so the chains' inputs keep their hold whatever the clock arrival of that flop. No capture mode is signed off.
+
+The spare flip-flops of release 2.0 (section "Spare cells") are scan flip-flops on no chain. Their scan inputs and scan enables are tied low, so they play no part in shift.
+
+Spare cells
+-----------
+
+From release 2.0 the block holds 83 groups of spare cells for a metal-only ECO, 73 on a grid over the core and two in each of the control units job_scheduler, sample_input, result_output, rms_engine and coefficient_store. A group holds 16 spares and two tie cells:
+
+====================  =====  ========================================
+Cell                  Count  Spare kind in the instance name
+====================  =====  ========================================
+sg13g2_nand2_1        2      nand2
+sg13g2_nor2_1         2      nor2
+sg13g2_inv_1          2      inv
+sg13g2_buf_2          1      buf
+sg13g2_a21oi_1        1      aoi21
+sg13g2_o21ai_1        1      oai21
+sg13g2_mux2_1         1      mux2
+sg13g2_xor2_1         1      xor2
+sg13g2_dlygate4sd1_1  1      dly
+sg13g2_antennanp      2      diode
+sg13g2_sdfrbpq_1      2      sdff
+sg13g2_tiehi          1      (the group's tie high, `spare_<group>_tiehi`)
+sg13g2_tielo          1      (the group's tie low, `spare_<group>_tielo`)
+====================  =====  ========================================
+
+Instances are named `spare_<group>_<kind>_<index>`, where the group is `g00` to `g72` on the grid or the unit's name with 0 or 1. Every spare input is on its group's tie at its inactive value, every output is open, and every spare but the flip-flops is dont_touch. The flip-flops are clocked from the free clock tree and carry their reset high, so they hold no state and draw clock power only (166 clock pins). The pool is 20,933 um2, 2.1% of the other standard cells of release 2.0's final layout. They do not change the block's function, pins or timing arcs, and the chip needs to do nothing for them. Their use in a later ECO is described in the specification, section "Spare cells".
 
 Power
 -----

@@ -1,7 +1,48 @@
 Release notes of burdekin
 =========================
 
-burdekin is the eight-channel wavelet-packet supraharmonic analyzer of the power-quality recorder, delivered as a hard macro in IHP SG13G2 that runs at 102.4 MHz on the acquisition hub's clock. These notes cover release 1.2 and, below it, releases 1.1 and 1.0.
+burdekin is the eight-channel wavelet-packet supraharmonic analyzer of the power-quality recorder, delivered as a hard macro in IHP SG13G2 that runs at 102.4 MHz on the acquisition hub's clock. These notes cover release 2.0 and, below it, releases 1.2, 1.1 and 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is not signed off. It is a new layout of the block from its RTL at release 1.2's outline, pins, pin order, macro placement and supply straps, with two changes: the window-start hold of release 1.2 is part of the RTL, bench and cases, and 83 groups of spare cells are placed for a later metal-only ECO. Its release run is `make signoff THREADS=8` from a clean clone of commit 56464e8 with an empty build folder (run record "Release 2.0: respin with spare cells").
+
+Status
+~~~~~~
+
+Sign-off ends "SIGNOFF FAIL burdekin (not signed off): 28 passed; failed: clocks". The clocks check fails on five port-skew items, which stand in tb/pending with their figures. Every other check passes with the locked limits compared, and the goal of at least 0.030 ns hold slack at fast is met.
+
+What changed
+~~~~~~~~~~~~
+
+- `job_scheduler`: the window-start hold of release 1.2 is in the RTL (specification, section "Releases"). The bench, the case generator and the cases hold_stall, hold_fast and hold_reset came with it, and the three runs above sign-off's twelve run from designs/burdekin_more.json, at RTL and at gate level.
+- Spare cells: 83 groups of 16 spares and two ties, 20,933 um2, on a grid over the core and two in each control unit (specification, section "Spare cells"; integration notes, section "Spare cells"). The project's spare-cell check counts them and holds them to their rules.
+- Outline: fixed at release 1.2's die and core instead of being derived from the netlist. The drop-in check holds die, core, pins, pin order, straps and macro placement to release 1.2's.
+- The last timing round has a hold step on sign-off's extraction with a 0.05 ns target. In the release run it placed no delay cell, since the round's own hold repair left no register under the target.
+
+========================================  ====================================================================
+Result                                    Release run
+========================================  ====================================================================
+Power at the sustained workload, typical  43.50 mW (release 1.2: 39.30 mW), of which 19.29 mW in the clock tree
+Setup slack, slow corner, functional      +0.328 ns (release 1.2: +0.413 ns)
+Setup slack, slow corner, scan shift      +24.560 ns
+Hold slack, worst corner (fast)           +0.069 ns (release 1.2: +0.059 ns)
+Port registers against the mean arrival   1.464 ns in func at slow (limit 0.5), 2.070 ns in shift (limit 1.2): open
+Clock-pin slew                            106 ps at typical, sign-off's corner (limit 150 ps)
+Cells                                     65,829 placed with fill excluded (release 1.2: 63,873), 1.005 mm2
+IR drop, DRC, LVS                         0.081%, 0 markers, match
+Equivalence, gate-level simulation        pass, 24 of 24, and 6 of 6 for the three runs of designs/burdekin_more.json
+Coverage, mutants                         99.5% and 99.0%, 27 of 30 and 20 of 20
+========================================  ====================================================================
+
+Open items
+~~~~~~~~~~
+
+- The five port-skew items of the clocks check (tb/pending). The func items are five port registers that flow/port_clocks.tcl moved at the clock tree onto nets that read on time from placement estimates and come late once routed. In shift, registers behind the scheduler's clock gates come up to 2.070 ns after the mean at slow.
+- The workload power rose by 4.2 mW, 2.9 mW of it in the clock tree, which now also reaches the 166 spare flip-flops.
+- The hand-off views and the Liberty comparison of release 2.0 are not yet written.
+- The open items of release 1.2 other than its ECO still stand: no run reaches design review row E2, no run crosses window 255 to 0, fault coverage is not measured, and mutant survivors 12, 13 and 29 remain.
 
 Release 1.2
 -----------
@@ -52,7 +93,7 @@ Open items
 Known errors
 ~~~~~~~~~~~~
 
-- The integration notes of this release give release 1.0's pin positions, from its die of 2722.08 x 1701.00 um: `clk` at x = 1358.40 um and the west pins from y = 764.82 um. The layout has `clk` at 1352.16 um and the west pins from 761.04 um, so every south pin lies 6.24 um further west and every west pin 3.78 um further south than the notes' pin table says. Their strap table also ends the straps at y = 1689.88 um (VDD) and 1690.29 um (VSS), where the layout ends them at 1682.32 and 1682.73 um. The integration notes now give the pins and straps of release 1.2's final database.
+- The integration notes of this release give release 1.0's pin positions, from its die of 2722.08 x 1701.00 um: `clk` at x = 1358.40 um and the west pins from y = 764.82 um. The layout has `clk` at 1352.16 um and the west pins from 761.04 um, so every south pin lies 6.24 um further west and every west pin 3.78 um further south than the notes' pin table says. Their strap table also ends the straps at y = 1689.88 um (VDD) and 1690.29 um (VSS), where the layout ends them at 1682.32 and 1682.73 um. The integration notes now give the pins and straps of release 1.2's final database. Their outline section also gives release 1.0's die and core (2722.08 x 1701.00 um and 2685.60 x 1678.32 um), where release 1.2 has 2710.08 x 1693.44 um and 2673.60 x 1670.76 um.
 
 Release 1.1
 -----------
@@ -117,7 +158,7 @@ Open items
 Known errors
 ~~~~~~~~~~~~
 
-- The integration notes of this release give release 1.0's pin positions: `clk` at x = 1358.40 um and the west pins from y = 764.82 um, where the layout has 1352.16 and 761.04 um. The straps are also given as ending at y = 1689.88 um (VDD) and 1690.29 um (VSS) instead of 1682.32 and 1682.73 um. Release 1.1's pins and straps equal release 1.2's, which the integration notes now give.
+- The integration notes of this release give release 1.0's pin positions: `clk` at x = 1358.40 um and the west pins from y = 764.82 um, where the layout has 1352.16 and 761.04 um. The straps are also given as ending at y = 1689.88 um (VDD) and 1690.29 um (VSS) instead of 1682.32 and 1682.73 um. The outline section gives release 1.0's die and core as well (2722.08 x 1701.00 um, where release 1.1 has 2710.08 x 1693.44 um). Release 1.1's outline, pins and straps equal release 1.2's, which the integration notes now give.
 
 Release 1.0
 -----------

@@ -339,3 +339,12 @@ Every run below was made at LANES = 4 on the full design, with 8 threads. Timing
      - 0 (DRC, main and extra decks)
      - 0.976
      - release_1_2.rst
+   * - release 2.0 run: make signoff at 56464e8 from a clean clone, window-start hold in the RTL, 83 spare groups, fixed outline, hold step in the last ECO round
+     - ECO, GDS, sign-off (SIGNOFF FAIL burdekin: 28 passed, clocks failed on five port-skew items; own checks pass, spare-cell and drop-in checks included)
+     - +0.328 (sign-off)
+     - 0.00
+     - +0.069 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 1.005
+     - release_2_0.rst

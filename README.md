@@ -4,7 +4,9 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 ![Layout](runs/layout_small.png)
 
-*Final layout of release 1.2, the ECO's database of its release run: the six SRAM banks in grey, the units coloured by instance name, clock-tree buffers as black dots, supply straps faint (`make layout-picture` with CHECK_FINAL_RESULTS at the ECO's results; release 1.1's database gives the same picture).*
+*Final layout of release 2.0's run: the six SRAM banks in grey, the units coloured by instance name, clock-tree buffers as black dots, spare-cell groups as red rings, supply straps faint (scripts/layout_picture.py on the final DEF, as `make layout-picture` draws it).*
+
+**Release 2.0: not signed off.** Release 2.0 is a new layout of the block from its RTL, at release 1.2's outline and pins, with two changes: the window-start hold of release 1.2 is part of the RTL, bench and cases, and 83 groups of spare cells are placed so that a later fix can be a metal-only ECO (doc/specification.rst, section "Spare cells"). Its release run, `make signoff THREADS=8` from a clean clone of commit 56464e8 with an empty build folder, ends "SIGNOFF FAIL burdekin (not signed off): 28 passed; failed: clocks" (runs/release_2_0.rst). Five port-skew items of the clocks check fail: five port registers arrive up to 1.464 ns from their mean at slow in func (limit 0.5 ns), and in shift 75 registers lie more than 1.2 ns from the mean (worst 2.070 ns), all of them on or behind a chain of delay buffers in front of the scheduler's clock gates that routing made late. The items stand in tb/pending with their figures. Every other check of sign-off passes with the locked limits compared, the hold goal is met (+0.069 ns at fast against 0.030), and the project's own checks pass, the spare-cell check and the drop-in check among them. The RTL is frozen at release 1.2's function (rtl/job_scheduler.sv as release 1.2's patch wrote it). Release 1.1's RTL was frozen at commit 16d4ab2 and release 1.0's at commit 8ce4cfd.
 
 **Release 1.2: commit 22c6cca.** Signed off: "SIGNOFF PASS burdekin_eco1: 30 passed", with the locked limits compared, the frozen check passed and every goal of the ECO met, and the project's own checks pass. Release 1.2 fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final database: two gates, one delay cell and one antenna diode, with ports, pins, placement and clock tree unchanged and 9 nets rerouted (doc/specification.rst, section "Window-start hold in earlier releases"). The release run is `make signoff THREADS=8` from a clean clone of that commit with an empty build folder. It rebuilt release 1.1 byte for byte ("SIGNOFF PASS burdekin: 29 passed") before the ECO. After it, `signoff run signoff/burdekin_eco1.toml --release` on the same build ended "SIGNOFF PASS burdekin_eco1: 31 passed" (runs/release_1_2.rst). Later commits add the bench case `hold_reset` to the patch, let `make signoff` run the ECO's extra bench cases at gate level too, and add the records of that run. The RTL, flow stages and ECO script are those of the release commit.
 
@@ -12,15 +14,13 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 **Release 1.0: commit 3eb7519.** Signed off by `make signoff` at commit 7c8065b from a clean checkout ("SIGNOFF PASS burdekin: 29 passed"), at 61.74 mW. It stays buildable from its commit, with the limits file of that commit. The locked limits now carry the power goal, so a rebuild of release 1.0 under them fails the lock comparison and that goal (doc/release_notes.rst).
 
-**Head of main: toward release 2.0, not signed off.** Release 2.0 is a new layout of the block from its RTL, at release 1.2's outline and pins, with two changes: the window-start hold of release 1.2 is part of the RTL, bench and cases, and a pool of spare cells is placed so that a later fix can be a metal-only ECO. The RTL is frozen at release 1.2's function (rtl/job_scheduler.sv as release 1.2's patch wrote it). Release 1.1's RTL was frozen at commit 16d4ab2 and release 1.0's at commit 8ce4cfd.
-
 ## Targets
 
-Every figure below comes from the ECO's database in the release 1.2 run (runs/release_1_2.rst), unless the run column names another. Release 1.1's own figures are in its record. The views were written from the ECO's database by `make views-eco1` in the same clone. The make targets in the run column are those of commit 22c6cca.
+Every figure below comes from the release 2.0 run (runs/release_2_0.rst), unless the run column names another. Release 1.2's figures are in its record and in the release notes. Release 2.0 is not signed off: the port-skew row is unmet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Workload power, typical corner, functional mode | at most 50.0 mW | 39.30 mW (release 1.0: 61.74 mW) | signoff power, bench `workload` |
+| Workload power, typical corner, functional mode | at most 50.0 mW | 43.50 mW (release 1.2: 39.30 mW, release 1.0: 61.74 mW) | signoff power, bench `workload` |
 | Throughput | 200 cycles per frame | 200 | bench `workload` |
 | Back-pressure at one frame per 200 cycles | 0 cycles | 0 | bench `workload` |
 | Sustained frames | at least 1,536 | 2,049 | bench `workload` |
@@ -29,23 +29,20 @@ Every figure below comes from the ECO's database in the release 1.2 run (runs/re
 | Bank read to register-file write | at most 4 cycles | 3 | RTL assertion, every bench run |
 | Coverage | 90% of lines and branches | 99.5% and 99.0% | signoff coverage |
 | Mutants | 85% overall, 70% in control | 90% (27 of 30) and 100% (20 of 20) | signoff mutants |
-| Cells | about 32,000, at most 64,000 | 45,976 logic cells after synthesis of the patched RTL (50,679 with buffers and ties), 63,873 placed with fill excluded | signoff size, placement |
-| Outline | 1.6:1, 53% starting utilization | core 2673.6 x 1670.8 um (1.600:1), 52.9% at the floorplan; die 2710.1 x 1693.4 um, 4.589 mm2 (goal at most 4.631 mm2) | `make check-floorplan`, signoff goals |
-| Setup, slow corner, 5% OCV, 0.3 ns uncertainty | slack at least 0 | +0.413 ns (functional); +24.508 ns in scan shift, with `scan_en` timed | signoff slack |
-| Hold, every corner | slack at least 0; the ECO's goal 0.030 ns | +0.059 ns, at the fast corner (release 1.1: +0.010 ns) | signoff slack, goals |
-| Port registers within the mean clock arrival | 0.5 ns (func), 1.2 ns (shift) | 0.136 ns in func, 1.068 ns in shift, at slow | signoff clocks |
-| Clock-pin slew | at most 150 ps at every corner | 140 ps at slow, 104 ps at typical (sign-off: 99 ps), 86 ps at fast | signoff clocks, `make check-clock-skew` |
-| Clock-gate enables, slow corner | slack at least 0 | +1.516 ns (105 gates), at the gate of level-7 releases from an engine timer through the new idle term (release 1.1: +1.571 ns) | `make gate-enables` |
+| Cells | about 32,000, at most 64,000 | 45,976 logic cells after synthesis (50,679 with buffers and ties), 65,829 placed with fill excluded, 1,494 of them spare cells and their ties | signoff size, placement |
+| Outline | 1.6:1, 53% starting utilization; release 1.2's die, core, pins and straps | core 2673.6 x 1670.8 um (1.600:1), 52.8% at the floorplan; die 2710.1 x 1693.4 um, 4.589 mm2 (goal at most 4.631 mm2); 393 drop-in facts equal to release 1.2's | `make check-floorplan`, `make check-dropin`, signoff goals |
+| Spare cells | about 2% of the cell area, 80 to 100 groups | 83 groups, 20,933 um2 (2.13% of the other cells); ties, loads, keep-outs and chains pass | `make check-spares-final` |
+| Setup, slow corner, 5% OCV, 0.3 ns uncertainty | slack at least 0 | +0.328 ns (functional); +24.560 ns in scan shift, with `scan_en` timed | signoff slack |
+| Hold, every corner | slack at least 0; goal 0.030 ns at fast | +0.069 ns, at the fast corner | signoff slack, goals |
+| Port registers within the mean clock arrival | 0.5 ns (func), 1.2 ns (shift) | **unmet**: 1.464 ns in func, 2.070 ns in shift, at slow (tb/pending) | signoff clocks |
+| Clock-pin slew | at most 150 ps at every corner | 142 ps at slow, 106 ps at typical (sign-off: 106 ps), 88 ps at fast | signoff clocks, `make check-clock-skew` |
 | Slew, capacitance, fanout | Liberty limits | 0 pins over | signoff electrical |
-| Global-route overflow, router violations | 0 | 0 and 0 | runs/release_1_1.rst; the ECO's router ended with 0 |
-| Static IR drop | at most 3% per rail | 0.066% (0.79 mV) on VDD | signoff ir |
-| DRC (kit's main and extra decks), LVS | no marker, match | 0 markers, match | signoff drc, lvs |
-| Equivalence, RTL against layout, gate-level simulation | pass | pass against the patched RTL, pass, 24 of 24 | signoff equiv, rtl, gatesim |
-| Four-state reset, scan shift through every chain | no unknown control output; every chain shifts | 0 unknown cycles in 40,000; 8 chains of 703 to 704 flops shift in order | `make own-checks-eco1` |
-| TopMetal2 | carries nothing of the block | 0 shapes | `make own-checks-eco1` |
-| ECO: cells moved, resized, removed | 0 | 0, 0, 0 | signoff frozen, goals |
-| ECO: cells added, nets rerouted | at most 16 and 14, twice the ECO's estimate | 3 and 9 | signoff frozen, goals; `make eco1-changed-nets` |
-| Deadlock case, release 1.1 RTL against release 1.2 | fails, passes | fails (`readout_overrun`), passes | `make eco1-bench-release11`, `make eco1-bench` |
+| Global-route overflow, router violations | 0 | 0 and 0 | make log of the run; signoff routing |
+| Static IR drop | at most 3% per rail | 0.081% (0.98 mV) on VDD | signoff ir |
+| DRC (kit's main and extra decks), LVS, antenna | no marker, match | 0 markers, match, pass | signoff drc, lvs, antenna |
+| Equivalence, RTL against layout, gate-level simulation | pass | pass, pass, 24 of 24 (and 6 of 6 for designs/burdekin_more.json) | signoff equiv, rtl, gatesim |
+| Four-state reset, scan shift through every chain | no unknown control output; every chain shifts | 0 unknown cycles in 40,000; 8 chains of 703 to 704 flops shift in order, 166 spare flops on none | `make own-checks` |
+| TopMetal2 | carries nothing of the block | 0 shapes | `make own-checks` |
 
 ## Using it
 
@@ -55,13 +52,13 @@ The test command, which CI runs, is
 
     make check
 
-It runs the model and views-check tests, `signoff run signoff/burdekin.toml --only lock,design,bench`, the bench runs that do not fit in that configuration (`make bench-more`, from designs/burdekin_more.json), the five-lane bench, mutants and coverage, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, and the floorplan and scan check.
+It runs the model, views-check, drop-in and spare-cell tests, `signoff run signoff/burdekin.toml --only lock,design,bench`, the bench runs that do not fit in that configuration (`make bench-more`, from designs/burdekin_more.json), the five-lane bench, mutants and coverage, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check, and the spare-cell check on the placed database.
 
 The release command is
 
     make signoff THREADS=8
 
-from a clean checkout. It builds the block to GDS, runs the two timing ECO rounds on the routed database (flow/eco.mk), and then the whole sign-off with `--record`, the runs of designs/burdekin_more.json with the bench and at gate level, the five-lane bench, and the project's own checks (`make own-checks`: four-state reset, floorplan and pins, scan shift through every chain of the final netlist, TopMetal2, clock skew and slew at every corner and mode). A stage reruns only when the content of its inputs changes.
+from a clean checkout. It builds the block to GDS, runs the two timing ECO rounds on the routed database (flow/eco.mk), and then the whole sign-off with `--record`, the runs of designs/burdekin_more.json with the bench and at gate level, the five-lane bench, and the project's own checks (`make own-checks`: four-state reset, floorplan and pins, scan shift through every chain of the final netlist, TopMetal2, clock skew and slew at every corner and mode, the spare-cell check and the drop-in check against release 1.2's outline). A stage reruns only when the content of its inputs changes.
 
 Earlier releases are built from their own commits, in a clean clone with an empty build folder and the limits file of that commit, by the same `make signoff THREADS=8`. Release 1.2 (commit 22c6cca) first rebuilds release 1.1 and then applies its ECO (eco/eco1.patch, eco/eco1.mk and signoff/burdekin_eco1.toml of that commit). Release 1.1 is commit 0e2919d and release 1.0 commit 3eb7519. Their RTL differs from the scheduler of the present lock, so the lock item of such a rebuild fails. The scripts under eco/ that remain (free_sites.py, keep_wires.py, changed_nets.py) come from release 1.2's ECO and serve a later one.
 
@@ -84,7 +81,9 @@ Other targets:
 
 ## Open items
 
-- No run reaches the state of design review row E2. The case `hold_reset` (a reset while a window-start frame waits) joined the patch after the release run, and ran at gate level on the ECO's netlists only outside it (runs/release_1_2.rst).
+- Release 2.0 is not signed off: five port-skew items of sign-off's clocks check fail (tb/pending). The clock tree puts a chain of delay buffers in front of the scheduler's clock gates, which routing made late, and the port-register step of the clock tree moved five port registers onto it (runs/release_2_0.rst, section "The clock failure").
+- Release 2.0's workload power is 4.2 mW above release 1.2's, 2.9 mW of it in the clock tree, which now also reaches the 166 spare flip-flops.
+- No run reaches the state of design review row E2. `hold_reset` (a reset while a window-start frame waits) ran in release 2.0's run, at RTL and at gate level.
 - The sample input and the sum banks' capture registers stay on the free clock (design review, rows G4 and G5), about 3.4 mW.
 - Reset runs from a random start switch the RTL assertions off until the first edge, because one of them (start_while_busy) fired on the random state before the registered reset was loaded. The simulator's fill leaves flip-flop bits at zero and repeats one random word in each bank (doc/verification.rst).
 - The Liberty models carry neither the OCV derate, which `write_timing_model` sets aside, nor the clock's driving cell. The top adds the margin of doc/integration.rst, section "Timing models against the block".
