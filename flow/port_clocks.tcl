@@ -101,6 +101,11 @@ proc balance_port_clocks {block tolerance reach} {
     if {$net eq $root || $bank || $driver eq "NULL" || [llength $loads] == 0} {
       continue
     }
+    # The tree builder's delay chains in front of the clock gates are no target. In release 2.0's run five port
+    # registers moved onto one, which read on time here and came 1.4 ns late once routed.
+    if {[regexp {(^|/)(delaybuf|delaynet)_} [[$driver getInst] getName]]} {
+      continue
+    }
     set sum 0.0
     foreach iterm $loads {
       set sum [expr {$sum + [clock_arrival $iterm]}]
@@ -131,7 +136,10 @@ proc balance_port_clocks {block tolerance reach} {
       dict for {net entry} $nets {
         lassign $entry expected fanout driver
         set distance [expr {abs([$driver xCenter] - [$box xCenter]) + abs([$driver yCenter] - [$box yCenter])}]
-        if {$fanout >= 8 || $distance > $limit * $dbu || $expected > $mean + $tolerance / 2} {
+        # A net more than sign-off's 0.5 ns early is no target either: the buffers of the early step below
+        # brought two registers moved onto one back only from 2.1 to 1.3 ns early.
+        if {$fanout >= 8 || $distance > $limit * $dbu || $expected > $mean + $tolerance / 2
+            || $expected < $mean - 0.5} {
           continue
         }
         if {$best eq "" || $expected > $best_expected} {
