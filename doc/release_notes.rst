@@ -11,7 +11,7 @@ Release 2.0 is not signed off. It is a new layout of the block from its RTL at r
 Status
 ~~~~~~
 
-Sign-off ends "SIGNOFF FAIL burdekin (not signed off): 28 passed; failed: clocks". The clocks check fails on five port-skew items, which stand in tb/pending with their figures. Every other check passes with the locked limits compared, and the goal of at least 0.030 ns hold slack at fast is met.
+Sign-off ends "SIGNOFF FAIL burdekin (not signed off): 28 passed; failed: clocks". The clocks check fails on five port-skew items, which stand in tb/pending with their figures. `signoff run --release` on the same build ends "SIGNOFF FAIL burdekin (not signed off): 29 passed; failed: clocks", with record 19 of 19. Every other check passes with the locked limits compared, and the goal of at least 0.030 ns hold slack at fast is met.
 
 What changed
 ~~~~~~~~~~~~
@@ -41,7 +41,7 @@ Open items
 
 - The five port-skew items of the clocks check (tb/pending). The func items are five port registers that flow/port_clocks.tcl moved at the clock tree onto nets that read on time from placement estimates and come late once routed. In shift, registers behind the scheduler's clock gates come up to 2.070 ns after the mean at slow.
 - The workload power rose by 4.2 mW, 2.9 mW of it in the clock tree, which now also reaches the 166 spare flip-flops.
-- The hand-off views and the Liberty comparison of release 2.0 are not yet written.
+- `make views` wrote release 2.0's views from its final database in the release clone, and their check passes (11 files). The LEF is byte for byte release 1.2's. `make compare-views` was not run, so the Liberty models are not yet set against release 1.2's.
 - The open items of release 1.2 other than its ECO still stand: no run reaches design review row E2, no run crosses window 255 to 0, fault coverage is not measured, and mutant survivors 12, 13 and 29 remain.
 
 Release 1.2

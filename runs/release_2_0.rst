@@ -144,6 +144,37 @@ typical  1.905 to 2.924        1.762 to 3.568        104                    106
 fast     1.315 to 2.050        1.208 to 2.574        86                     88
 =======  ====================  ====================  =====================  =====================
 
+Release bars
+------------
+
+`signoff run signoff/burdekin.toml --release --out build/signoff/release -j 6` ran once on the same build, from 16:25:22 to 16:45:21 UTC. It started while make signoff's DRC step was still running, on the same final database and GDS, and wrote nothing that make signoff read. It ends:
+
+::
+
+    FAIL  clocks       5 of 10 items passed, 1059 s
+            (the five port_skew items of the run above, with the same figures)
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF FAIL burdekin (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults
+
+Every other check passed. Its notes name what it left out or estimated:
+
+- drc: the SRAMs are black boxes, the kit's extra rules were not run (a release of over 10,000 cells), and density was not checked.
+- lvs: the SRAMs are black boxes.
+- rtl: not a full proof, 6 of 18,747 compare points rest on 20,000 random cycles (`partial_lower[28]` and `result_high` of lanes 0 and 2, and 3 more).
+- equiv, rtl and crossings: compared or searched with `scan_en` and the scan inputs at 0, and `scan_out` not compared.
+- structure: 7 constant outputs, all listed with their reason.
+- corners: the RC rules are nominal only, scaled by 1.12 and 0.88 for maximum and minimum.
+- routing: the router's checker skips some LEF58_ENCLOSURE rules, and non-default-rule nets are held to the LEF's spacing.
+- electrical: antenna diodes count as capacitance, not as fanout.
+- power: zero-delay activity, so glitch power is left out. ir: static, with ideal supplies at the 315 VSS and 360 VDD points of power.sources.
+- coverage: 3 points in constant functions are not counted.
+- mutants: survivors 12, 13 and 29.
+
+Views
+-----
+
+`make views THREADS=4` in the release clone, after make signoff, wrote the views from the final database and checked them ("views: 11 files checked, no failure"). The LEF equals release 1.2's (build/views_eco1/burdekin.lef of its release run) byte for byte, as the drop-in check expects. `make compare-views` was not run.
+
 Before and after
 ----------------
 
@@ -184,7 +215,9 @@ Not in the table: utilization at the floorplan is 52.9% in release 1.2 and 52.8%
 The clock failure
 -----------------
 
-The five port registers over the limit in func are those that flow/port_clocks.tcl moved at the clock tree: `s_axis_tready`, `beat_data[1]` and `beat_data[12]` of the sample input, `operand[5]` of lane 3 and `rf_write_data[32]` of the window refill. The step put them on `u_job_scheduler/delaynet_46_clk` and a buffer behind it, which read 0.003 to 0.154 ns early at the clock tree from placement estimates. Those nets belong to the chain of delay buffers that the tree builder put in front of the scheduler's clock gates to balance them against the register tree. Once routed, the five arrive at 4.60 to 4.65 ns at slow against a mean of 3.18 ns. The 70 other registers over 1.2 ns in shift are all job_scheduler's release and refill registers behind those gates, up to 5.254 ns. In release 1.1 the latest register arrived at 4.477 ns. This run does not show why the chain came out late once routed. The next step is to look at its wires in the routed database, to keep port_clocks.tcl off delay-chain nets, and to judge a change at global route before routing again.
+The five port registers over the limit in func are those that flow/port_clocks.tcl moved at the clock tree: `s_axis_tready`, `beat_data[1]` and `beat_data[12]` of the sample input, `operand[5]` of lane 3 and `rf_write_data[32]` of the window refill. The step put them on `u_job_scheduler/delaynet_46_clk` and a buffer behind it, which read 0.003 to 0.154 ns early at the clock tree from placement estimates. Those nets belong to the chain of delay buffers that the tree builder put in front of the scheduler's clock gates to balance them against the register tree. Once routed, the five arrive at 4.60 to 4.65 ns at slow against a mean of 3.18 ns. The 70 other registers over 1.2 ns in shift are all job_scheduler's release and refill registers behind those gates, up to 5.254 ns. In release 1.1 the latest register arrived at 4.477 ns. The tree walk of `make check-clock-skew` gives the input slew of every tree buffer. Eight buffers of that chain see 0.22 to 0.34 ns at slow (for example `u_job_scheduler/delaynet_53_clk_across24805/A` at 0.342 ns), so they stand far apart on long wires. Over the whole tree, 56 buffer inputs see more than 0.2 ns, against 19 in release 1.2, most of them on the coefficient store's gated trees. The run does not show why the tree builder spread the chain this far, and whether the spare flops, which add 166 sinks in every part of the core, are the cause. The next step is to look at the chain's wires in the routed database and judge a change to the gates' tree at global route before routing again.
+
+After the run, flow/port_clocks.tcl was changed to take no net of the tree builder's delay chains as a target, nor a net more than 0.5 ns early. At the clock tree of the same placed database (`make -f flow/flow.mk cts` in the working tree), the eleven late port registers then moved onto leaf and branch nets of the register tree, at -0.079 to +0.026 ns from the mean ("11 moved, 21 buffers"), where the release run had put five of them on the delay chain. A first version without the bound on early nets moved two of them onto a net 2.1 ns early, and 6 buffers brought them back only to 1.3 ns early. The change was judged at the clock tree only, from placement estimates. It has not been routed or signed off, and it does not touch the 70 scheduler registers of the shift items.
 
 Not run or not delivered
 ------------------------

@@ -6,7 +6,7 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 *Final layout of release 2.0's run: the six SRAM banks in grey, the units coloured by instance name, clock-tree buffers as black dots, spare-cell groups as red rings, supply straps faint (scripts/layout_picture.py on the final DEF, as `make layout-picture` draws it).*
 
-**Release 2.0: not signed off.** Release 2.0 is a new layout of the block from its RTL, at release 1.2's outline and pins, with two changes: the window-start hold of release 1.2 is part of the RTL, bench and cases, and 83 groups of spare cells are placed so that a later fix can be a metal-only ECO (doc/specification.rst, section "Spare cells"). Its release run, `make signoff THREADS=8` from a clean clone of commit 56464e8 with an empty build folder, ends "SIGNOFF FAIL burdekin (not signed off): 28 passed; failed: clocks" (runs/release_2_0.rst). Five port-skew items of the clocks check fail: five port registers arrive up to 1.464 ns from their mean at slow in func (limit 0.5 ns), and in shift 75 registers lie more than 1.2 ns from the mean (worst 2.070 ns), all of them on or behind a chain of delay buffers in front of the scheduler's clock gates that routing made late. The items stand in tb/pending with their figures. Every other check of sign-off passes with the locked limits compared, the hold goal is met (+0.069 ns at fast against 0.030), and the project's own checks pass, the spare-cell check and the drop-in check among them. The RTL is frozen at release 1.2's function (rtl/job_scheduler.sv as release 1.2's patch wrote it). Release 1.1's RTL was frozen at commit 16d4ab2 and release 1.0's at commit 8ce4cfd.
+**Release 2.0: not signed off.** Release 2.0 is a new layout of the block from its RTL, at release 1.2's outline and pins, with two changes: the window-start hold of release 1.2 is part of the RTL, bench and cases, and 83 groups of spare cells are placed so that a later fix can be a metal-only ECO (doc/specification.rst, section "Spare cells"). Its release run, `make signoff THREADS=8` from a clean clone of commit 56464e8 with an empty build folder, ends "SIGNOFF FAIL burdekin (not signed off): 28 passed; failed: clocks" (runs/release_2_0.rst). Five port-skew items of the clocks check fail: five port registers arrive up to 1.464 ns from their mean at slow in func (limit 0.5 ns), and in shift 75 registers lie more than 1.2 ns from the mean (worst 2.070 ns), all of them on or behind a chain of delay buffers in front of the scheduler's clock gates that routing made late. The items stand in tb/pending with their figures. `signoff run signoff/burdekin.toml --release` on the same build ends "SIGNOFF FAIL burdekin (not signed off): 29 passed; failed: clocks". Every other check of sign-off passes with the locked limits compared, the hold goal is met (+0.069 ns at fast against 0.030), and the project's own checks pass, the spare-cell check and the drop-in check among them. `make views` in the release clone passes its check, and the LEF equals release 1.2's byte for byte. The RTL is frozen at release 1.2's function (rtl/job_scheduler.sv as release 1.2's patch wrote it). Release 1.1's RTL was frozen at commit 16d4ab2 and release 1.0's at commit 8ce4cfd.
 
 **Release 1.2: commit 22c6cca.** Signed off: "SIGNOFF PASS burdekin_eco1: 30 passed", with the locked limits compared, the frozen check passed and every goal of the ECO met, and the project's own checks pass. Release 1.2 fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final database: two gates, one delay cell and one antenna diode, with ports, pins, placement and clock tree unchanged and 9 nets rerouted (doc/specification.rst, section "Window-start hold in earlier releases"). The release run is `make signoff THREADS=8` from a clean clone of that commit with an empty build folder. It rebuilt release 1.1 byte for byte ("SIGNOFF PASS burdekin: 29 passed") before the ECO. After it, `signoff run signoff/burdekin_eco1.toml --release` on the same build ended "SIGNOFF PASS burdekin_eco1: 31 passed" (runs/release_1_2.rst). Later commits add the bench case `hold_reset` to the patch, let `make signoff` run the ECO's extra bench cases at gate level too, and add the records of that run. The RTL, flow stages and ECO script are those of the release commit.
 
