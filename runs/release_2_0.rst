@@ -215,7 +215,7 @@ Not in the table: utilization at the floorplan is 52.9% in release 1.2 and 52.8%
 The clock failure
 -----------------
 
-The five port registers over the limit in func are those that flow/port_clocks.tcl moved at the clock tree: `s_axis_tready`, `beat_data[1]` and `beat_data[12]` of the sample input, `operand[5]` of lane 3 and `rf_write_data[32]` of the window refill. The step put them on `u_job_scheduler/delaynet_46_clk` and a buffer behind it, which read 0.003 to 0.154 ns early at the clock tree from placement estimates. Those nets belong to the chain of delay buffers that the tree builder put in front of the scheduler's clock gates to balance them against the register tree. Once routed, the five arrive at 4.60 to 4.65 ns at slow against a mean of 3.18 ns. The 70 other registers over 1.2 ns in shift are all job_scheduler's release and refill registers behind those gates, up to 5.254 ns. In release 1.1 the latest register arrived at 4.477 ns. The tree walk of `make check-clock-skew` gives the input slew of every tree buffer. Eight buffers of that chain see 0.22 to 0.34 ns at slow (for example `u_job_scheduler/delaynet_53_clk_across24805/A` at 0.342 ns), so they stand far apart on long wires. Over the whole tree, 56 buffer inputs see more than 0.2 ns, against 19 in release 1.2, most of them on the coefficient store's gated trees. The run does not show why the tree builder spread the chain this far, and whether the spare flops, which add 166 sinks in every part of the core, are the cause. The next step is to look at the chain's wires in the routed database and judge a change to the gates' tree at global route before routing again.
+The five port registers over the limit in func are those that flow/port_clocks.tcl moved at the clock tree: `s_axis_tready`, `beat_data[1]` and `beat_data[12]` of the sample input, `operand[5]` of lane 3 and `rf_write_data[32]` of the window refill. The step put them on `u_job_scheduler/delaynet_46_clk` and a buffer behind it, which read 0.003 to 0.154 ns early at the clock tree from placement estimates. Those nets belong to the chain of delay buffers that the tree builder put in front of the scheduler's clock gates to balance them against the register tree. Once routed, the five arrive at 4.60 to 4.65 ns at slow against a mean of 3.18 ns. The 70 other registers over 1.2 ns in shift are all job_scheduler's release and refill registers behind those gates, up to 5.254 ns. In release 1.1 the latest register arrived at 4.477 ns. The tree walk of `make check-clock-skew` gives the input slew of every tree buffer. Eight buffers of that chain see 0.22 to 0.34 ns at slow (for example `u_job_scheduler/delaynet_53_clk_across24805/A` at 0.342 ns), so they stand far apart on long wires. Over the whole tree, 56 buffer inputs see more than 0.2 ns, against 19 in release 1.2, most of them on the coefficient store's gated trees. The cell positions in the final database show why. From `max_length24802` at (935.5, 933.7) to the refill gate at (383.0, 585.9), the chain's 15 buffers alternate between y = 911 um, above history banks 2 and 3, and y = 540 um, below them: the tree builder's delay buffers stand at the top, and the buffers that flow/cts_repair.tcl adds beside far loads (`_near`, `_across`) at the bottom. Eight hops of 388 to 512 um cross the bank row, about 3.6 mm of wire on one path. The run does not show whether the spare flops, which add 166 sinks in every part of the core, moved the chain there. The next step is to look at the chain's wires in the routed database and judge a change to the gates' tree at global route before routing again.
 
 After the run, flow/port_clocks.tcl was changed to take no net of the tree builder's delay chains as a target, nor a net more than 0.5 ns early. At the clock tree of the same placed database (`make -f flow/flow.mk cts` in the working tree), the eleven late port registers then moved onto leaf and branch nets of the register tree, at -0.079 to +0.026 ns from the mean ("11 moved, 21 buffers"), where the release run had put five of them on the delay chain. A first version without the bound on early nets moved two of them onto a net 2.1 ns early, and 6 buffers brought them back only to 1.3 ns early. The change was judged at the clock tree only, from placement estimates. It has not been routed or signed off, and it does not touch the 70 scheduler registers of the shift items.
 
