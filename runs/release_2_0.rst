@@ -16,7 +16,7 @@ Commit ede10f1 applied release 1.2's patch to rtl/, tb/, model/ and tests/cases/
     make mutants        all 90 % (at least 85), 27 of 30 caught; control 100 % (at least 70), 20 of 20 caught
     make coverage       lines 99.544 % (874 of 878), branches 98.969 % (384 of 388)
 
-These are release 1.2's bars. The survivors are 12, 13 and 29, as before (tb/pending). `.ci/run` with an empty HOME and THREADS=4 passed on a clean clone of ede10f1 in 1,096 s, and on a clean clone of 56464e8, with the spare-cell check and its tests added, in 1,042 s.
+These are release 1.2's bars. The survivors are 12, 13 and 29, as before (tb/pending). `.ci/run` with an empty HOME and THREADS=4 passed on a clean clone of ede10f1 in 1,096 s, and on a clean clone of 56464e8, with the spare-cell check and its tests added, in 1,042 s. After the release run it passed on ee2ec67 in 1,226 s, with the release clone's views and a clock-tree trial running beside it, and on bec2dce in 1,249 s with nothing else on the machine. The last two are above the aim of 20 minutes, and the cause was not found (the steps are not timed one by one).
 
 Spare cells
 -----------

@@ -82,6 +82,7 @@ Other targets:
 ## Open items
 
 - Release 2.0 is not signed off: five port-skew items of sign-off's clocks check fail (tb/pending). The clock tree puts a chain of delay buffers in front of the scheduler's clock gates, which routing made late, and the port-register step of the clock tree moved five port registers onto it (runs/release_2_0.rst, section "The clock failure").
+- CI's local time varies: .ci/run on clean clones took 1,042 to 1,096 s before the release run and 1,226 and 1,249 s after it, above the aim of 20 minutes, for no cause found (runs/release_2_0.rst).
 - Release 2.0's workload power is 4.2 mW above release 1.2's, 2.9 mW of it in the clock tree, which now also reaches the 166 spare flip-flops.
 - No run reaches the state of design review row E2. `hold_reset` (a reset while a window-start frame waits) ran in release 2.0's run, at RTL and at gate level.
 - The sample input and the sum banks' capture registers stay on the free clock (design review, rows G4 and G5), about 3.4 mW.
