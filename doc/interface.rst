@@ -133,7 +133,7 @@ Back-pressure
 - while the frame that starts a window waits because the readout of an earlier window has not begun (the pending readout copy is full, see the specification, section "Releases");
 - while the block's input buffer is full.
 
-At one frame every 200 cycles and with `m_axis_tready` high, with at most one configuration packet of at most five beats between two frames, none of the last three happens. When `m_axis_tready` stays low, the output buffer fills, band-0 jobs and then level-7 releases wait, and the sample stream is throttled within 256 frames with three or more channels enabled, 384 with two and 512 with one. No record and no sum is lost. The same happens when the readout of a window has not finished by the time the second following window needs its sum bank.
+At one frame every 200 cycles and with `m_axis_tready` high, with at most one configuration packet of at most five beats between two frames, none of the last three happens. When `m_axis_tready` stays low, the output buffer fills, band-0 jobs and then level-7 releases wait, and the sample stream is throttled within 260 frames with three or more channels enabled, 390 with two and 520 with one. No record and no sum is lost. The same happens when the readout of a window has not finished by the time the second following window needs its sum bank.
 
 Resets
 ------
