@@ -424,39 +424,29 @@ def case_hold_fast():
     return items, meta(period=0)
 
 
-def case_hold_reset():
+def held_reset(stream_seed, after_seed):
     packets = {
         300: (bm.config_beats(0x00, DEFAULT), 20),
         1300: (bm.config_beats(0xFF, SYM8), 20),
     }
-    items = sustained(15, 1538, {512, 1024, 1536}, packets, frame_gap=0)
-
-    # Frame 1537 and the first beat of frame 1538 fill the input queue behind the held frame 1536.
-    # The reset comes 12,000 cycles later, about a third of the way through the hold, and the
-    # second beat waits through it as the packet that the block drops.
-    signal = mixture(16, 1026)
-    first, second = bm.frame_beats(signal[0])
-    items += [first, bm.Reset(3, 1, 12000), second]
-    for n in range(1025):
-        items += bm.frame_beats(signal[n + 1], mark=n in (512, 1024))
-    return items, meta(period=0)
-
-
-def case_hold_reset_full():
-    packets = {
-        300: (bm.config_beats(0x00, DEFAULT), 20),
-        1300: (bm.config_beats(0xFF, SYM8), 20),
-    }
-    items = sustained(17, 1541, {512, 1024, 1536}, packets, frame_gap=0)
+    items = sustained(stream_seed, 1541, {512, 1024, 1536}, packets, frame_gap=0)
 
     # Frames 1537 to 1540 fill the eight-beat input queue behind the held frame 1536. The reset
-    # comes 12,000 cycles later, and the first beat of the next frame waits through it and starts
-    # the packet that the block drops.
-    signal = mixture(18, 1026)
+    # comes 12,000 cycles later, about a third of the way through the hold, and the first beat of
+    # the next frame waits through it and starts the packet that the block drops.
+    signal = mixture(after_seed, 1026)
     items += [bm.Reset(3, 1, 12000)] + bm.frame_beats(signal[0])
     for n in range(1025):
         items += bm.frame_beats(signal[n + 1], mark=n in (512, 1024))
     return items, meta(period=0)
+
+
+def case_hold_reset():
+    return held_reset(15, 16)
+
+
+def case_hold_reset_full():
+    return held_reset(17, 18)
 
 
 def case_config_after_frame():
