@@ -136,7 +136,7 @@ The plan was reviewed before design work by working concrete cases through it: a
      - Reset arrives while a window-start frame is held.
      - low
      - Reset clears `pending_valid` and `readout_owed`, so the fix adds no state to reset. The block drops beats up to the first `s_axis_tlast` after reset, as in release 1.1 (interface note, section "Resets").
-     - Bench case `hold_reset`, which resets the block while the frame that starts window 3 waits for the copy and then checks a full segment. It fails on release 1.1's RTL (`readout_overrun`) and passes on the patched copy, on RTL and at gate level on the ECO's netlists. Reset runs `resets`, `reset_random` and `reset_beats` and the four-state reset check on the patched RTL.
+     - Bench cases `hold_reset` and `hold_reset_full`, which reset the block while the frame that starts window 3 waits for the copy with the input queue full, and then check a full segment. They fail on release 1.1's RTL (`readout_overrun`) and pass on release 2.0's RTL and at gate level on its synthesized and final netlists. Reset runs `resets`, `reset_random` and `reset_beats` and the four-state reset check on the patched RTL.
    * - E5
      - The hold delay cell sits on a scan net of the coefficient store, and the new gates need test coverage.
      - low

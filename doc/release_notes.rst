@@ -35,14 +35,15 @@ Port registers against the mean arrival   0.326 ns in func at slow (limit 0.5), 
 Clock-pin slew                            110 ps at typical, sign-off's corner (limit 150 ps)
 Cells                                     67,454 placed with fill excluded (release 1.2: 63,873), 1.035 mm2
 IR drop, DRC, LVS                         0.071%, 0 markers, match
-Equivalence, gate-level simulation        pass, 24 of 24, and 10 of 12 for designs/burdekin_more.json (hold_reset open)
+Equivalence, gate-level simulation        pass, 24 of 24, and 12 of 12 for designs/burdekin_more.json
 Coverage, mutants                         99.6% and 99.0%, 27 of 30 and 20 of 20
 ========================================  ====================================================================
+
+The gate-level runs of designs/burdekin_more.json were made on the release build's synthesized and final netlists after the release run, with the bench cases of commit 1153c88 (run record "Release 2.0, second release run", section "Bench case hold_reset").
 
 Open items
 ~~~~~~~~~~
 
-- The locked bench case hold_reset fails at RTL and at gate level, because its three beats no longer fill the input queue (tb/pending). hold_reset_full covers the same reset.
 - The workload power rose by 9.3 mW against release 1.2's, 2.7 mW of it in the clock tree beyond the first release run, and stands 1.4 mW below the limit.
 - The views were written and checked in the release clone (11 files), and `make compare-views` puts every optimism of their Liberty models within the margins of the integration notes, section "Timing models against the block". The LEF was not compared byte for byte with release 1.2's, whose build was not at hand; the drop-in check compares its 393 facts.
 - No run reaches design review row E2, no run crosses window 255 to 0, fault coverage is not measured, and mutant survivors 12, 13 and 29 remain.

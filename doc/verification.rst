@@ -213,13 +213,13 @@ The window-start hold (specification, section "Releases") has three bench cases,
      - The same windows with frames back to back and `m_axis_tready` high.
      - E1
    * - hold_reset
-     - The windows of hold_fast up to frame 1537 and the first beat of frame 1538, then a mode-3 reset of one cycle about a third of the way through the wait of the frame that starts window 3. A second segment of 1,025 frames with all channels on and marks at frames 512 and 1024 must deliver every record of its windows 0 and 1. Three beats do not fill the input queue of eight, so s_axis_tready stays high and the reset never comes. The run fails and stands in tb/pending.
+     - The windows of hold_fast up to frame 1540. Frames 1537 to 1540 fill the input queue of eight beats behind the frame that starts window 3, and a mode-3 reset of one cycle comes about a third of the way through its wait, with s_axis_tready low. A second segment of 1,025 frames with all channels on and marks at frames 512 and 1024 must deliver every record of its windows 0 and 1.
      - E4
    * - hold_reset_full
-     - As hold_reset, with frames 1537 to 1540 behind the held frame. Their eight beats fill the input queue, so s_axis_tready is low at the reset edge.
+     - As hold_reset, with other seeds.
      - E4
 
-The bench fails each of these runs if the frame that starts window 3 is offered after window 0's last RMS record has arrived, since the case would then miss the hazard. In hold_reset and hold_reset_full it also checks the reset edge: the frame that starts window 3 must have transferred, `s_axis_tready` must be low and at least one RMS record of window 0 must still be outstanding. On release 1.1's RTL all three failed on `readout_overrun` (release 1.2's run record). With that assertion removed the bench still fails hold_stall and hold_fast on a stimulus item that is never taken, and hold_reset because `s_axis_tready` never falls for its reset, since release 1.1 takes the frame at once.
+The bench fails each of these runs if the frame that starts window 3 is offered after window 0's last RMS record has arrived, since the case would then miss the hazard. In hold_reset and hold_reset_full it also checks the reset edge: the frame that starts window 3 must have transferred, `s_axis_tready` must be low and at least one RMS record of window 0 must still be outstanding. On release 1.1's RTL all four fail on `readout_overrun` (run records of release 1.2 for hold_stall and hold_fast, and of release 2.0's second release run for the two reset cases). With that assertion removed the bench still fails hold_stall and hold_fast on a stimulus item that is never taken, and the two reset cases because `s_axis_tready` never falls for their reset, since release 1.1 takes the frame at once.
 
 A configuration takes at most 12 bench runs. design.json therefore holds `hold_stall`, `hold_fast` and ten earlier runs, and six more run from a second design description, designs/burdekin_more.json (`make bench-more`): `single_channel`, `fast_input`, `hold_reset`, `hold_reset_full`, `config_after_frame` and `scan_shift`. `make signoff` runs those six with the bench and at gate level on the synthesized and final netlists. Coverage, mutants and gate-level simulation in the main sign-off use the twelve runs of design.json. The five-lane variant runs its ten earlier runs and `config_after_frame`.
 
@@ -244,6 +244,6 @@ Gaps
 ----
 
 - No run crosses window 255 to window 0, which takes about 51 s of 200 ms windows. The pending readout copy is enabled by `window_start` with the reset flag `first_frame` clear, not by a count (design review, row G3), but no run shows it at the wrap.
-- hold_reset fails at RTL and at gate level, because its locked stimulus puts three beats behind the held frame (section "Window-start hold"). hold_reset_full covers the same reset with a full queue.
+- hold_reset and hold_reset_full differ only in their seeds. With two beats to a frame, eight queued beats are four whole frames, so in both the beat that waits through the reset is the first of a frame, and no run resets the hold with half a frame in the queue.
 - The bench shifts at the functional clock period, not at the 40 ns of scan shift.
 - No run reaches the state of design review row E2, which the RTL appears not to allow (the row gives the argument and the probe runs).

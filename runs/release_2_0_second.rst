@@ -181,3 +181,25 @@ Not run or not delivered
 
 - Fault coverage is not measured. No scan DEF or test patterns are written.
 - Power is computed at the typical corner only, IR drop is static, and DRC does not check density.
+
+Bench case hold_reset
+---------------------
+
+After the release, the lock no longer held the case folder of hold_reset, and commit 1153c88 wrote the case again with model/make_cases.py. It keeps its seeds (15 and 16) and the reset 12,000 cycles after the last beat behind the held frame, but frames 1537 to 1540 now stand behind frame 1536, so their eight beats fill the queue and `s_axis_tready` is low when the mode-3 reset comes. hold_reset and hold_reset_full now come from one function of the generator and differ only in their seeds. hold_reset_full was written byte for byte as before. The two tb/pending rows of the case are gone.
+
+`make bench-more THREADS=8` at 1153c88, on the RTL of e326a40, which has not changed since:
+
+::
+
+    PASS  bench        9 of 9 items passed, 13 s
+    BENCH hold reset: reset edge at cycle 103976, 12021 cycles after the frame that starts window 3 transferred, with s_axis_tready low and 347 of 608 RMS records of window 0 outstanding
+    BENCH summary test=hold_reset cycles=320836 resets=1 band0=96/96 rms=1477/1824 lost=0+347 blocked=251256 wake_worst=1
+
+`signoff run signoff/burdekin.toml -D design=designs/burdekin_more.json -D suffix=-more --only design,bench,gatesim -j 8` in a clone of 1153c88 on this run's build, whose synthesized and final netlists are release 2.0's:
+
+::
+
+    PASS  bench        9 of 9 items passed, 13 s
+    PASS  gatesim      12 of 12 items passed, 347 s
+
+hold_reset passed at gate level from every start (seed1, seed2, seed3 and ones) on both netlists, with the same reset edge and record counts as on RTL. On a scratch copy with release 1.1's RTL (commit 0e2919d) and the present bench, hold_reset and hold_reset_full failed on `readout_overrun` ("job_scheduler.sv:809: Assertion failed"), and with that assertion deleted, on "s_axis_tready never low for the mode-3 reset of item 3094", because release 1.1 takes the window-start frame at once.

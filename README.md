@@ -6,7 +6,7 @@ burdekin is the eight-channel wavelet-packet supraharmonic analyzer of a power-q
 
 *Final layout of release 2.0's second release run: the six SRAM banks in grey, the units coloured by instance name, clock-tree buffers as black dots, spare-cell groups as red rings, supply straps faint (scripts/layout_picture.py on the final DEF, as `make layout-picture` draws it).*
 
-**Release 2.0: commit e326a40.** Signed off: "SIGNOFF PASS burdekin: 30 passed" from `signoff run --release`, with the locked limits compared and every goal met. Release 2.0 is a new layout of the block from its RTL, at release 1.2's outline, pins, pin order, macro placement and supply straps. Against release 1.2 it holds the window-start hold in the RTL, an input queue of eight beats, RTL checks that rest in scan shift, and 84 groups of spare cells for a later metal-only ECO (doc/specification.rst, sections "Input queue" and "Spare cells"). Its release run is `make signoff THREADS=8` from a clean clone of e326a40 with an empty build folder (runs/release_2_0_second.rst). Every check of that sign-off passed with the locked limits compared, the hold goal among them (+0.034 ns at fast against 0.030), but the run ended "SIGNOFF FAIL burdekin (not signed off): 28 passed; failed: clocks" because five rows of tb/pending for port-skew items of the first release run had nothing left to fail under them. Commit 9e568c0 removes the rows, and `signoff run signoff/burdekin.toml --release` on the same build then ended "SIGNOFF PASS burdekin: 30 passed; not applicable: frozen, rebuilt, levels, faults", with record 19 of 19. `make signoff THREADS=8` repeated in the same clone at commit 42c86b8 reused every flow stage by content key, and its sign-off ended "SIGNOFF PASS burdekin: 29 passed" with the same figures. That make signoff exited 0 after 65 min, with designs/burdekin_more.json open only on hold_reset and every own check passing. `make views` in the release clone passes its check, and `make compare-views` puts the models within the margins of doc/integration.rst. The project's own checks pass, the spare-cell and drop-in checks among them. The runs of designs/burdekin_more.json pass at RTL and at gate level on both netlists except the locked case hold_reset, whose three beats no longer fill the input queue (tb/pending). The first release run, at commit 56464e8, failed the clocks check on a chain of delay buffers across a bank (runs/release_2_0.rst). Release 1.1's RTL was frozen at commit 16d4ab2 and release 1.0's at commit 8ce4cfd.
+**Release 2.0: commit e326a40.** Signed off: "SIGNOFF PASS burdekin: 30 passed" from `signoff run --release`, with the locked limits compared and every goal met. Release 2.0 is a new layout of the block from its RTL, at release 1.2's outline, pins, pin order, macro placement and supply straps. Against release 1.2 it holds the window-start hold in the RTL, an input queue of eight beats, RTL checks that rest in scan shift, and 84 groups of spare cells for a later metal-only ECO (doc/specification.rst, sections "Input queue" and "Spare cells"). Its release run is `make signoff THREADS=8` from a clean clone of e326a40 with an empty build folder (runs/release_2_0_second.rst). Every check of that sign-off passed with the locked limits compared, the hold goal among them (+0.034 ns at fast against 0.030), but the run ended "SIGNOFF FAIL burdekin (not signed off): 28 passed; failed: clocks" because five rows of tb/pending for port-skew items of the first release run had nothing left to fail under them. Commit 9e568c0 removes the rows, and `signoff run signoff/burdekin.toml --release` on the same build then ended "SIGNOFF PASS burdekin: 30 passed; not applicable: frozen, rebuilt, levels, faults", with record 19 of 19. `make signoff THREADS=8` repeated in the same clone at commit 42c86b8 reused every flow stage by content key, and its sign-off ended "SIGNOFF PASS burdekin: 29 passed" with the same figures. That make signoff exited 0 after 65 min, with every own check passing. `make views` in the release clone passes its check, and `make compare-views` puts the models within the margins of doc/integration.rst. The project's own checks pass, the spare-cell and drop-in checks among them. The runs of designs/burdekin_more.json, with the bench cases of commit 1153c88, pass at RTL and at gate level on the release build's synthesized and final netlists (runs/release_2_0_second.rst, section "Bench case hold_reset"). The first release run, at commit 56464e8, failed the clocks check on a chain of delay buffers across a bank (runs/release_2_0.rst). Release 1.1's RTL was frozen at commit 16d4ab2 and release 1.0's at commit 8ce4cfd.
 
 **Release 1.2: commit 22c6cca.** Signed off: "SIGNOFF PASS burdekin_eco1: 30 passed", with the locked limits compared, the frozen check passed and every goal of the ECO met, and the project's own checks pass. Release 1.2 fixes a deadlock of release 1.1 (design review, row E1) as a functional ECO on release 1.1's final database: two gates, one delay cell and one antenna diode, with ports, pins, placement and clock tree unchanged and 9 nets rerouted (doc/specification.rst, section "Window-start hold in earlier releases"). The release run is `make signoff THREADS=8` from a clean clone of that commit with an empty build folder. It rebuilt release 1.1 byte for byte ("SIGNOFF PASS burdekin: 29 passed") before the ECO. After it, `signoff run signoff/burdekin_eco1.toml --release` on the same build ended "SIGNOFF PASS burdekin_eco1: 31 passed" (runs/release_1_2.rst). Later commits add the bench case `hold_reset` to the patch, let `make signoff` run the ECO's extra bench cases at gate level too, and add the records of that run. The RTL, flow stages and ECO script are those of the release commit.
 
@@ -40,7 +40,7 @@ Every figure below comes from release 2.0's second release run (runs/release_2_0
 | Global-route overflow, router violations | 0 | 0 and 0 | make log of the run; signoff routing |
 | Static IR drop | at most 3% per rail | 0.071% (0.86 mV) on VDD | signoff ir |
 | DRC (kit's main and extra decks), LVS, antenna | no marker, match | 0 markers, match, pass | signoff drc, lvs, antenna |
-| Equivalence, RTL against layout, gate-level simulation | pass | pass, pass, 24 of 24; designs/burdekin_more.json 10 of 12, the locked case `hold_reset` failing on both netlists (tb/pending) | signoff equiv, rtl, gatesim |
+| Equivalence, RTL against layout, gate-level simulation | pass | pass, pass, 24 of 24; designs/burdekin_more.json 12 of 12, with the bench cases of commit 1153c88 | signoff equiv, rtl, gatesim |
 | Four-state reset, scan shift through every chain | no unknown control output; every chain shifts | 0 unknown cycles in 40,000; 8 chains of 745 to 746 flops shift in order, 168 spare flops on none | `make own-checks` |
 | TopMetal2 | carries nothing of the block | 0 shapes | `make own-checks` |
 
@@ -52,7 +52,7 @@ The test command, which CI runs, is
 
     make check
 
-It runs the model, views-check, drop-in and spare-cell tests, `signoff run signoff/burdekin.toml --only lock,design,bench`, the bench runs that do not fit in that configuration (`make bench-more`, from designs/burdekin_more.json, under the name burdekin-more, which lists the locked case `hold_reset` as open), the five-lane bench, mutants and coverage, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check, and the spare-cell check on the placed database.
+It runs the model, views-check, drop-in and spare-cell tests, `signoff run signoff/burdekin.toml --only lock,design,bench`, the bench runs that do not fit in that configuration (`make bench-more`, from designs/burdekin_more.json, under the name burdekin-more), the five-lane bench, mutants and coverage, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff run --early` on the placed database, the floorplan and scan check, and the spare-cell check on the placed database.
 
 The release command is
 
@@ -81,7 +81,6 @@ Other targets:
 
 ## Open items
 
-- The locked bench case `hold_reset` fails at RTL and at gate level: its stimulus puts three beats behind the held window-start frame, which filled the input queue of three beats and no longer fill the queue of eight, so `s_axis_tready` never falls for its reset (tb/pending). `hold_reset_full` covers the same reset with eight beats.
 - The workload power is 48.62 mW against the limit of 50.0 mW, 5.1 mW above the first release run of release 2.0 and 9.3 mW above release 1.2. The input queue's 335 new flip-flops are on the free clock, like the rest of the sample input and the sum banks' capture registers (design review, rows G4 and G5).
 - The hold slack at fast is +0.034 ns against the goal of 0.030 ns. The hold step of the last ECO round placed no delay cell, because the flow read +0.080 ns there before the round's routing.
 - CI's local time on clean clones was 1,035 s at e326a40, 1,352 s at f23760f and 1,536 s at ef7964e, each with a release run or sign-off beside it; earlier runs took 1,042 to 1,249 s. The aim is 20 minutes, and no run with nothing beside it was made.
