@@ -83,7 +83,7 @@ Other targets:
 
 - The workload power is 48.62 mW against the limit of 50.0 mW, 5.1 mW above the first release run of release 2.0 and 9.3 mW above release 1.2. The input queue's 335 new flip-flops are on the free clock, like the rest of the sample input and the sum banks' capture registers (design review, rows G4 and G5).
 - The hold slack at fast is +0.034 ns against the goal of 0.030 ns. The hold step of the last ECO round placed no delay cell, because the flow read +0.080 ns there before the round's routing.
-- CI's local time on clean clones was 1,035 s at e326a40, 1,352 s at f23760f and 1,536 s at ef7964e, each with a release run or sign-off beside it; earlier runs took 1,042 to 1,249 s. The aim is 20 minutes, and no run with nothing beside it was made.
+- CI's local time (`.ci/run` with an empty HOME and THREADS=4 on a clean clone) was 1,121 s at commit 1153c88 with nothing else running, 79 s inside the aim of 20 minutes. With a release run or sign-off beside it, it took 1,035 to 1,536 s at earlier commits.
 - The bench applies scan shift at the functional clock period, not at 40 ns.
 - No run reaches the state of design review row E2.
 - The Liberty models carry neither the OCV derate, which `write_timing_model` sets aside, nor the clock's driving cell. The top adds the margin of doc/integration.rst, section "Timing models against the block".
