@@ -83,7 +83,7 @@ Other targets:
 
 - The workload power is 48.62 mW against the limit of 50.0 mW, 5.1 mW above the first release run of release 2.0 and 9.3 mW above release 1.2. The input queue's 335 new flip-flops are on the free clock, like the rest of the sample input and the sum banks' capture registers (design review, rows G4 and G5).
 - The hold slack at fast is +0.034 ns against the goal of 0.030 ns. The hold step of the last ECO round placed no delay cell, because the flow read +0.080 ns there before the round's routing.
-- CI's local time (`.ci/run` with an empty HOME and THREADS=4 on a clean clone) was 1,121 s at commit 1153c88 with nothing else running, 79 s inside the aim of 20 minutes. With a release run or sign-off beside it, it took 1,035 to 1,536 s at earlier commits.
+- CI's local time (`.ci/run` with an empty HOME and THREADS=4 on a clean clone, nothing else running) was 1,121 s at commit 1153c88 and 1,336 s at 20fed40, against the aim of 20 minutes. Every step took about a third longer in the second run (the model tests 31.8 s against 22.8 s, mutants 273 s against 198 s), so the machine's speed varied between them. With a release run or sign-off beside it, CI took 1,035 to 1,536 s at earlier commits. `.ci/run` uses 8 threads unless THREADS is set.
 - The bench applies scan shift at the functional clock period, not at 40 ns.
 - No run reaches the state of design review row E2.
 - The Liberty models carry neither the OCV derate, which `write_timing_model` sets aside, nor the clock's driving cell. The top adds the margin of doc/integration.rst, section "Timing models against the block".
