@@ -13,7 +13,8 @@ model:
 	python3 model/make_cases.py
 
 test-model:
-	python3 -m pytest -q tests/test_model.py tests/test_check_views.py tests/test_check_dropin.py tests/test_check_spares.py
+	python3 -m pytest -q tests/test_model.py tests/test_check_views.py tests/test_check_dropin.py tests/test_check_spares.py \
+	  tests/test_check_antenna_gds.py
 
 # FUNCTION
 bench:

@@ -453,6 +453,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_port_clocks $block 0.15 300
 
+# DIODES AT THE BANKS
+# They come before the repair, which then sees their load, and the detailed placement below legalizes them.
+source [file join [file dirname [info script]] macro_diodes.tcl]
+place_macro_diodes
+
 # CONSTRAINTS AGAINST THE TREE
 # The port budgets count from the registers' mean clock arrival, known only now, so the SDC is read again.
 set ::clock_tree_built 1
@@ -466,5 +471,6 @@ report_corners cts_before_repair
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+report_macro_diodes
 estimate_parasitics -placement
 report_corners cts

@@ -32,7 +32,7 @@ GP_INPUTS := flow/scan_stitch.tcl flow/check_sdc.tcl
 SPARES_INPUTS := flow/spares.tcl
 PLACE_INPUTS := flow/release_region.tcl flow/repair_setup.tcl
 CTS_INPUTS := flow/backend.mk flow/sram_clock_off.tcl flow/cts_repair.tcl flow/check_bank_clocks.tcl flow/port_clocks.tcl \
-              flow/report_corners.tcl \
+              flow/macro_diodes.tcl flow/report_corners.tcl \
               constraints/burdekin_flow.sdc constraints/burdekin_ports.tcl
 GRT_INPUTS := flow/grt_layers.tcl flow/grt_report.tcl
 ROUTE_INPUTS := flow/final_report.tcl

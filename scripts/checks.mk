@@ -6,7 +6,7 @@ CHECK_FINAL_RESULTS ?= build/flow/results/ihp-sg13g2/burdekin/eco
 PYTHON_EXE ?= python3
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: check-scan-shift check-scan-shift-final check-xprop check-outline check-topmetal2 check-spares check-spares-final check-dropin check-clock-skew clock-paths worst-paths gate-enables checks-placed checks-final own-checks
+.PHONY: check-scan-shift check-scan-shift-final check-xprop check-outline check-topmetal2 check-spares check-spares-final check-antenna-gds check-dropin check-clock-skew clock-paths worst-paths gate-enables checks-placed checks-final own-checks
 
 # SCAN SHIFT
 check-scan-shift: place
@@ -26,6 +26,14 @@ check-outline: check-floorplan
 # FINAL LAYOUT
 check-topmetal2:
 	$(PYTHON_EXE) scripts/check_topmetal2.py $(CHECK_FINAL_RESULTS)/6_final.gds
+
+# ANTENNA RULES ON THE GDS
+# The kit's antenna deck, changed so that a driver or diode protects a gate only from the metal that joins it, on
+# the final GDS with the macros' own metal and gates (scripts/check_antenna_gds.py). It can take over half an hour.
+ANTENNA_THREADS ?= $(or $(THREADS),8)
+check-antenna-gds:
+	python3 scripts/check_antenna_gds.py --gds $(CHECK_FINAL_RESULTS)/6_final.gds --top burdekin \
+	  --work $(CHECKS_BUILD)/antenna_gds --threads $(ANTENNA_THREADS)
 
 # SPARE CELLS
 # Groups and cells by kind and unit region; ties, loads, keep-outs, dont_touch and chains.
@@ -92,7 +100,7 @@ gate-enables:
 	  openroad -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/gate_enables.tcl > $(CHECKS_BUILD)/gate_enables/fast.log
 
 checks-placed: check-scan-shift check-xprop check-outline check-spares
-checks-final: check-scan-shift-final check-topmetal2 check-clock-skew check-spares-final check-dropin
+checks-final: check-scan-shift-final check-topmetal2 check-clock-skew check-spares-final check-dropin check-antenna-gds
 
 # The project's own checks that make signoff runs beside the sign-off command.
 own-checks: check-xprop check-floorplan checks-final
