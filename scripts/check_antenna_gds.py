@@ -76,18 +76,20 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200, help="seconds")
-    parser.add_argument("--show", type=int, default=20, help="markers printed")
+    parser.add_argument("--show", type=int, default=50, help="gates printed")
     args = parser.parse_args()
 
     kit_deck = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
-    work = Path(args.work)
+    # KLayout takes a relative report path from another folder than this one, so every path is made absolute.
+    work = Path(args.work).resolve()
+    gds = Path(args.gds).resolve()
     work.mkdir(parents=True, exist_ok=True)
     report = work / "antenna.lyrdb"
     log = work / "antenna.log"
     for old in (report, log):
         old.unlink(missing_ok=True)
-    if not Path(args.gds).is_file():
-        print(f"FAIL {args.gds} does not exist")
+    if not gds.is_file():
+        print(f"FAIL {gds} does not exist")
         return 1
     try:
         deck = strict_deck(kit_deck)
@@ -96,7 +98,7 @@ def main():
         return 1
     (work / "strict.drc").write_text(deck)
 
-    command = ["klayout", "-b", "-r", str(work / "strict.drc"), "-rd", f"input={args.gds}", "-rd", f"topcell={args.top}",
+    command = ["klayout", "-b", "-r", str(work / "strict.drc"), "-rd", f"input={gds}", "-rd", f"topcell={args.top}",
                "-rd", f"report={report}", "-rd", f"log={log}", "-rd", f"threads={args.threads}"]
     try:
         run = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
@@ -121,17 +123,24 @@ def main():
         print(f"FAIL the report has no category {', '.join(missing)}")
         return 1
 
-    # A marker is the gate's polygon with the deck's ratios; the cumulative one of its layer is printed.
-    gates = set()
+    # A marker is a gate's polygon with the deck's ratios. Each gate is printed once, with the lowest metal that
+    # breaks the rule and its highest cumulative ratio.
+    gates = {}
     for category, cell, values in markers:
-        shape = next((v for v in values if v.startswith("polygon:")), "")
-        gates.add((cell, shape))
-    for category, cell, values in markers[: args.show]:
         shape = next((v for v in values if v.startswith("polygon:")), "no polygon")
         ratios = dict(re.findall(r"^\[#(\w+)\] float: (\S+)$", "\n".join(values), re.M))
         layer = category.split("_", 1)[-1]
-        key = CUMULATIVE.get(layer, "")
-        print(f"MARKER {category} in {cell}, gate {shape}: ratio {ratios.get(key, 'not given')}")
+        ratio = float(ratios[CUMULATIVE[layer]]) if layer in CUMULATIVE and CUMULATIVE[layer] in ratios else None
+        gate = gates.setdefault((cell, shape), {"first": None, "ratio": None, "rules": []})
+        if layer in METALS and (gate["first"] is None or METALS.index(layer) < METALS.index(gate["first"])):
+            gate["first"] = layer
+        if ratio is not None and (gate["ratio"] is None or ratio > gate["ratio"]):
+            gate["ratio"] = ratio
+        gate["rules"].append(category)
+    for (cell, shape), gate in sorted(gates.items(), key=lambda g: -(g[1]["ratio"] or 0))[: args.show]:
+        first = f"from {gate['first']}, " if gate["first"] else ""
+        ratio = f"metal ratio up to {gate['ratio']:.1f}" if gate["ratio"] is not None else "no metal ratio"
+        print(f"GATE in {cell} {shape}: {first}{ratio} ({', '.join(gate['rules'])})")
     failed = {name: n for name, n in counts.items() if n}
     print(f"{args.gds}: {len(markers)} markers on {len(gates)} gates in {len(counts)} categories of the strict antenna deck")
     for name, n in sorted(failed.items()):

@@ -28,7 +28,7 @@ def check(tmp_path, gds, env=None):
 def test_unprotected_gate_fails(tmp_path, case):
     code, out = check(tmp_path, layout(tmp_path, case))
     assert code == 1, out
-    assert "MARKER Ant.b_Metal2 in top" in out and "ratio 250.648" in out
+    assert "from Metal2, metal ratio up to 250.6 (Ant.b_Metal2" in out and "6 markers on 1 gates" in out
     assert out.strip().endswith("FAIL")
 
 
@@ -60,3 +60,14 @@ def test_changed_kit_deck_fails(tmp_path):
     env = dict(os.environ, PDK_ROOT=str(tmp_path / "pdk"))
     code, out = check(tmp_path, layout(tmp_path, "unprotected"), env=env)
     assert code == 1 and "places with '{ var =>'" in out
+
+
+def test_relative_paths(tmp_path):
+    # make signoff names the GDS and the work folder from the project's root; KLayout would read a relative report
+    # path from the GDS's folder.
+    (tmp_path / "layout").mkdir()
+    gds = layout(tmp_path / "layout", "unprotected")
+    run = subprocess.run([sys.executable, str(CHECK), "--gds", f"layout/{gds.name}", "--top", "top", "--work", "work/antenna",
+                          "--threads", "2"], capture_output=True, text=True, cwd=tmp_path)
+    assert run.returncode == 1, run.stdout
+    assert "6 markers on 1 gates" in run.stdout
