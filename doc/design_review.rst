@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the port boundaries and corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A second reading of the plan added rows S1 to S3, and the first layout added row F1. The clock-gating plan of release 1.1 (specification, section "Clock gating") was reviewed the same way before its RTL was written, which added rows G1 to G3, and its first layouts added rows G4 to G6. Row E1 is the fault that release 1.2 fixes as an ECO (specification, section "Window-start hold in earlier releases"). The fix and the ECO plan were then reviewed from the requirements and the specification's release 1.2 sections alone, which added rows E2 to E8. The respin of release 2.0 (specification, section "Spare cells") was reviewed from the requirements, the plan and the project's flow, checks and release records, which gave the rows of the second table. They are numbered S1 to S5 within that table, apart from rows S1 to S3 of the first.
+The plan was reviewed before design work by working concrete cases through it: area and pin counts against the floorplan, timing budgets across the port boundaries and corners, the clock and power plans, and the design's own hazards. Each row gives the failing case, its severity, the fix that the specification now carries, and the test or run that covers it. A second reading of the plan added rows S1 to S3, and the first layout added row F1. Row F2 is a fault of release 2.0's layout found on its GDS. The clock-gating plan of release 1.1 (specification, section "Clock gating") was reviewed the same way before its RTL was written, which added rows G1 to G3, and its first layouts added rows G4 to G6. Row E1 is the fault that release 1.2 fixes as an ECO (specification, section "Window-start hold in earlier releases"). The fix and the ECO plan were then reviewed from the requirements and the specification's release 1.2 sections alone, which added rows E2 to E8. The respin of release 2.0 (specification, section "Spare cells") was reviewed from the requirements, the plan and the project's flow, checks and release records, which gave the rows of the second table. They are numbered S1 to S5 within that table, apart from rows S1 to S3 of the first.
 
 .. list-table::
    :header-rows: 1
@@ -87,6 +87,11 @@ The plan was reviewed before design work by working concrete cases through it: a
      - medium
      - The banks stand 200 um apart, no cells stand in the lower channel, and global routing gets its own layer adjustments.
      - Global route with no overflow (run record, "Clock tree and routing").
+   * - F2
+     - A bank input whose route climbs above its Metal2 pin before it meets its driver, or a cell input that a bank output drives over such a route, breaks the antenna rule on the GDS, where the SRAM's own wire and gates count and a driver protects only from the metal that joins it. The router's check and sign-off's antenna check see neither. The layout of commit b884f0e, built again at 8 threads, has three such bank inputs against the limit of 200: bank 3's A_ADDR[1] at a ratio of 233.6 from Metal4, and two more at 203.8 and 200.6. A fourth net, `rf_write_data[36]`, touches no bank and reaches 201.3 from Metal3 on the GDS, where the router's check reads 197.4.
+     - high
+     - A diode at every bank input and beside every cell input that a bank output drives, placed in the clock-tree stage (specification, section "Antenna diodes at the banks"). Nets away from the banks have only the router's check, which reads about 2% below the GDS on `rf_write_data[36]`.
+     - The own check on the final GDS (`make check-antenna-gds`), which runs the kit's antenna deck changed to count a diffusion only from the metal that joins it, and which fails on the layout of b884f0e. tests/test_check_antenna_gds.py shows it failing on a gate whose diffusion only Metal3 joins, which the kit's deck passes.
    * - G1
      - The step that hangs each bank's clock pin on the tree takes the net one buffer above the nearest leaf. Once the capture registers next to a bank sit behind their own gate, a join below that gate would clock the bank only in the cycle after a read, so reads would be taken one edge late and most child and input writes lost.
      - high

@@ -1,7 +1,47 @@
 Release notes of burdekin
 =========================
 
-burdekin is the eight-channel wavelet-packet supraharmonic analyzer of the power-quality recorder, delivered as a hard macro in IHP SG13G2 that runs at 102.4 MHz on the acquisition hub's clock. These notes cover release 2.0 and, below it, releases 1.2, 1.1 and 1.0.
+burdekin is the eight-channel wavelet-packet supraharmonic analyzer of the power-quality recorder, delivered as a hard macro in IHP SG13G2 that runs at 102.4 MHz on the acquisition hub's clock. These notes cover releases 2.1 and 2.0 and, below them, releases 1.2, 1.1 and 1.0.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit 8468ee6, whose flow inputs equal those of commit 9f1cfeb where its release run built the layout. It is release 2.0's RTL, constraints and layout flow, with an antenna diode at every bank input and beside every cell input that a bank output drives (specification, section "Antenna diodes at the banks"). Release 2.0's GDS breaks the antenna rule at three bank inputs, up to a ratio of 233.6 against 200, once the SRAM's own metal and gates count and a driver protects a gate only from the metal that joins it (design review, row F2). The run record is "Release 2.1: antenna diodes at the banks".
+
+Status
+~~~~~~
+
+`make signoff THREADS=8` from a clean clone of commit 9f1cfeb, with an empty build folder, ended its whole sign-off with "SIGNOFF PASS burdekin: 29 passed". The runs of designs/burdekin_more.json (bench 9 of 9, gate level 12 of 12), the five-lane bench (14 of 14) and the project's own checks passed, except the new antenna check on the GDS, which could not write its report from a relative path. Commit 8468ee6 mends that. In the same clone at that commit, `make check-antenna-gds` passes on the release GDS with 0 markers, and `signoff run --release` ends "SIGNOFF PASS burdekin: 30 passed". Release 2.1 is signed off.
+
+What changed
+~~~~~~~~~~~~
+
+- 1,716 diodes at the bank inputs, in the first row beyond each pin channel, and 368 beside the cells that bank outputs drive, placed by the clock-tree stage before its timing repair.
+- An own check runs the kit's antenna deck on the final GDS, changed so that a diffusion protects a gate only from the metal that joins it (`make check-antenna-gds`, in `make signoff`).
+- Ports, pins, outline, straps and macro placement are release 1.2's: the drop-in check passes with 393 facts.
+
+========================================  ====================================================================
+Result                                    Release run
+========================================  ====================================================================
+Power at the sustained workload, typical  48.61 mW (release 2.0: 48.62 mW), of which 21.99 mW in the clock tree
+Setup slack, slow corner, functional      +0.373 ns (release 2.0: +0.402 ns)
+Setup slack, slow corner, scan shift      +24.474 ns
+Hold slack, worst corner (fast)           +0.035 ns (release 2.0: +0.034 ns), goal 0.030 ns
+Port registers against the mean arrival   0.339 ns in func at slow (limit 0.5), 0.648 ns in shift (limit 1.2)
+Clock-pin slew                            104 ps at typical, sign-off's corner (limit 150 ps)
+Cells                                     69,527 placed with fill excluded (release 2.0: 67,454), 1.0465 mm2
+IR drop, DRC, LVS, antenna                0.071%, 0 markers, match, 0 nets
+Antenna rules on the GDS, strict deck     0 markers (release 2.0's layout: 36 markers on 8 gates)
+Equivalence, gate-level simulation        pass, 24 of 24, and 12 of 12 for designs/burdekin_more.json
+Coverage, mutants                         99.6% and 99.0%, 27 of 30 and 20 of 20
+========================================  ====================================================================
+
+Open items
+~~~~~~~~~~
+
+- The views were not written for release 2.1 (`make views` was not run). The pins, outline and straps are release 2.0's, and the drop-in check holds them.
+- Nets that touch no bank have only the router's antenna check, which read 197.42 on one net of release 2.0's layout where the GDS gives 201.3. The own check on the GDS found none in release 2.1.
+- Release 2.0's open items stand: power 1.4 mW below the limit, E2 unreached, no run across window 255 to 0, fault coverage not measured, mutant survivors 12, 13 and 29.
 
 Release 2.0
 -----------
@@ -47,6 +87,7 @@ Open items
 - The workload power rose by 9.3 mW against release 1.2's, 2.7 mW of it in the clock tree beyond the first release run, and stands 1.4 mW below the limit.
 - The views were written and checked in the release clone (11 files), and `make compare-views` puts every optimism of their Liberty models within the margins of the integration notes, section "Timing models against the block". The LEF was not compared byte for byte with release 1.2's, whose build was not at hand; the drop-in check compares its 393 facts.
 - No run reaches design review row E2, no run crosses window 255 to 0, fault coverage is not measured, and mutant survivors 12, 13 and 29 remain.
+- Its GDS breaks the antenna rule at three bank inputs, up to a ratio of 233.6 against 200, when the SRAM's own metal and gates count (design review, row F2). Release 2.1 fixes this.
 
 Release 1.2
 -----------

@@ -300,6 +300,16 @@ The die is a 1.6:1 rectangle sized for 53% starting utilization. The six banks t
 - Pins: the streams, `clk` and `rst_n` on the south edge in the hub's order (integration notes), scan ports on the west edge.
 - Signals use Metal1 to Metal5. The banks block Metal1 to Metal4, so only Metal5 crosses them.
 
+Antenna diodes at the banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check sees neither the metal and gates inside an SRAM nor the layer at which a driver joins a net. On the GDS, a driver or diode protects a gate only from the metal layer that joins them, and the SRAM's abstract gives its inputs a cumulative ratio of up to 70.2 inside the macro (ANTENNAMAXAREACAR), against the limit of 200. So a bank input whose route climbs above its Metal2 pin on the way to its driver, or a cell input that a bank output drives over such a route, can break the rule where the router's check passes.
+
+- Every bank input has a sg13g2_antennanp diode in the first row beyond its pin channel, straight out from the pin: 286 inputs per bank, the BIST inputs on their ties included, 1,716 in all.
+- Every cell input that a bank output drives has one beside its cell, 368 in all.
+- The clock-tree stage adds them after the tree is built and the port registers' clocks are balanced, and before its timing repair, which sees their load (flow/macro_diodes.tcl). Its detailed placement puts them on free sites, and the stage reports how far each lies from the pin or cell that it protects.
+- The project's own check runs the kit's antenna deck on the final GDS, changed so that a diffusion protects a gate only from the metal that joins it (scripts/check_antenna_gds.py, `make check-antenna-gds`, part of `make signoff`).
+
 Spare cells
 ~~~~~~~~~~~
 

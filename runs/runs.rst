@@ -357,3 +357,21 @@ Every run below was made at LANES = 4 on the full design, with 8 threads. Timing
      - 0 (DRC, main and extra decks)
      - 1.035
      - release_2_0_second.rst
+   * - release 2.0's layout built again: make -f flow/flow.mk eco at b884f0e from a clean clone, then the strict antenna deck on its GDS
+     - ECO, GDS (not signed off; strict antenna deck: 36 markers on 8 gates of 4 nets, up to 233.6)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - release_2_1.rst
+   * - release 2.1 run: make signoff at 9f1cfeb from a clean clone, diodes at the bank inputs and beside the cells that bank outputs drive
+     - ECO, GDS, sign-off (SIGNOFF PASS burdekin: 29 passed; own checks pass but the antenna check on the GDS, which failed on a relative path; at 8468ee6 in the same clone it passes with 0 markers, and --release ends SIGNOFF PASS burdekin: 30 passed; port skew 0.339 ns func, 0.648 ns shift)
+     - +0.373 (sign-off)
+     - 0.00
+     - +0.035 fast
+     - 0
+     - 0 (DRC, main and extra decks)
+     - 1.047
+     - release_2_1.rst
