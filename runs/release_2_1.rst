@@ -52,7 +52,7 @@ A bank input's diode stands in the first row beyond the 20 um pin channel, so no
      - 36 markers on 8 gates, up to 233.6
      - 0 markers
 
-The first ECO round added 281 cells, resized 57 and routed 658 nets, and its hold step placed no delay cell. The second added 41 cells, resized 27 and routed 178 nets. Four bank outputs near their load limit were buffered there (A_DOUT[28] and [51] of bank 0, [12] of bank 2, [53] of bank 3), so a buffer input without a diode of its own now stands on those nets; the strict deck found no marker on them.
+The first ECO round added 281 cells, resized 57 and routed 658 nets. The second added 41 cells, resized 27 and routed 178 nets, and its hold step placed no delay cell. Five bank outputs near their load limit were buffered, A_DOUT[24] of bank 3 in the first round and A_DOUT[28] and [51] of bank 0, [12] of bank 2 and [53] of bank 3 in the second, so a buffer input without a diode of its own now stands on those nets; the strict deck found no marker on them.
 
 The whole sign-off (`--record`) ended "SIGNOFF PASS burdekin: 29 passed; not applicable: frozen, rebuilt, levels, faults, record". Its figures, also in runs/signoff.csv:
 
