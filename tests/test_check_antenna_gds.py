@@ -8,7 +8,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 CHECK = ROOT / "scripts/check_antenna_gds.py"
-MAKE_GDS = ROOT / "tests/cases/antenna_gds/make_gds.py"
+MAKE_GDS = ROOT / "tests/cases/antenna_gds.py"
 KIT_DECK = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc"
 
 

@@ -1,4 +1,5 @@
-# Writes the test layouts of scripts/check_antenna_gds.py: run with `klayout -b -r make_gds.py -rd case=NAME -rd out=FILE`.
+# Writes the test layouts of scripts/check_antenna_gds.py: run with `klayout -b -r antenna_gds.py -rd case=NAME -rd out=FILE`.
+# It is a file, not a case folder, because every folder here is a bench case.
 # One gate of 0.2 um2 drives a Metal2 wire of 50 um2 (ratio 250, over the kit's Ant.b of 200).
 #   unprotected:  no diffusion on the net.
 #   driver_above: a diffusion of 2 um2 joined only through Metal3; the kit's deck passes it, since the net has a
