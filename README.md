@@ -86,7 +86,7 @@ Other targets:
 
 - The workload power is 48.61 mW against the limit of 50.0 mW in release 2.1 (release 2.0: 48.62 mW, 5.1 mW above the first release run of release 2.0 and 9.3 mW above release 1.2). The input queue's 335 new flip-flops are on the free clock, like the rest of the sample input and the sum banks' capture registers (design review, rows G4 and G5).
 - The hold slack at fast is +0.035 ns against the goal of 0.030 ns in release 2.1 (release 2.0: +0.034 ns). The hold step of the last ECO round placed no delay cell in either release run. In release 2.0 the flow read +0.080 ns there before the round's routing.
-- CI's local time (`.ci/run` with an empty HOME and THREADS=4 on a clean clone, nothing else running) was 1,121 s at commit 1153c88 and 1,336 s at 20fed40, against the aim of 20 minutes. Every step took about a third longer in the second run (the model tests 31.8 s against 22.8 s, mutants 273 s against 198 s), so the machine's speed varied between them. With a release run or sign-off beside it, CI took 1,035 to 1,536 s at earlier commits. `.ci/run` uses 8 threads unless THREADS is set.
+- CI's local time (`.ci/run` with an empty HOME and THREADS=4 on a clean clone, nothing else running) was 799 s at commit 820633d, 1,121 s at 1153c88 and 1,336 s at 20fed40, against the aim of 20 minutes. Every step took about a third longer in the last of these than at 1153c88 (the model tests 31.8 s against 22.8 s, mutants 273 s against 198 s), so the machine's speed varies between runs. With a release run or sign-off beside it, CI took 1,035 to 1,536 s at earlier commits. `.ci/run` uses 8 threads unless THREADS is set.
 - Nets that touch no bank have only the router's antenna check, which keeps no margin. On release 2.0's layout it read 197.42 on `rf_write_data[36]`, where the GDS gives 201.3 against the limit of 200. Release 2.1's GDS has no such net, and the own check on the GDS fails on any.
 - Five bank outputs that the ECO rounds buffered near their load limit in release 2.1 (one in the first round, four in the second) now drive a buffer input that has no diode of its own. The strict deck found no marker on them.
 - The bench applies scan shift at the functional clock period, not at 40 ns.
